@@ -1,0 +1,339 @@
+.. ===========================================================================
+.. plan.rst
+.. Specification of the segmentation engine
+.. ===========================================================================
+
+=================================
+Tortosa-PCS plan
+=================================
+
+1. Design
+=========
+
+Tortosa-PCS is the lidar ground segmentation and cluster engine of the
+perception chip. It takes points from the sensor packet decoder, converts
+them to Cartesian coordinates, fits a ground plane in four range bands for
+each sector of eight columns, drops the ground points, breaks each ring into
+runs and joins the runs into clusters. One instance serves up to eight
+128-ring spinning sensors with two returns, 4,096 columns a turn at 20 Hz.
+
+The block is flat, in ASAP7, with 13 SRAM macros. It runs at 850 MHz on
+core_clk, with control on a 400 MHz AHB-Lite port on hclk. The ports and
+registers are specified in the Tortosa-PCS interface document. This document
+defines what the engine computes, bit for bit, and how it is built.
+
+The workload figures below set the sizes.
+
+================================================ ============================
+Quantity                                         Value
+================================================ ============================
+Points per column (128 rings, two returns)       256
+Columns per sector                               8
+Points per sector                                2,048 (1,024 words of 128 bits)
+Chip demand, 8 sensors x 4,096 columns x 20 Hz   655,360 columns/s, 1,297 cycles a column
+Throughput target, averaged over a sector        400 cycles a column
+Fit lanes, NUM_LANES                             2 (2 or 3 allowed)
+================================================ ============================
+
+2. Units
+========
+
+Each sector buffer bank holds one sector and moves through fill, fit and label.
+With two banks, the fit of one sector overlaps the fill or the label pass of
+the other. The units are listed below, one module each.
+
+================ ================= =========================================================
+Unit             Module            Function
+================ ================= =========================================================
+Ingest           pcs_ingest        Point stream, sector framing, table lookups, x/y/z,
+                                   ring words, seed sums
+Sector buffer    pcs_sector_buf    Two banks of four macros, write port, read paths to the
+                                   lanes and the run former
+Fit lane         pcs_fit_lane      One ring word (two points) a cycle, band select,
+                                   residual test, exact sums for four bands
+Solver           pcs_solver        Plane of each band from its sums
+Sequencer        pcs_sector_seq    Bank states, per-bank configuration, pass order, lane and
+                                   solver control, counters
+Run former       pcs_run_former    Ground test, run break, label allocation, ring state
+Merger           pcs_merger        Unions in the equivalence table, descriptors, fold
+Output           pcs_out_stream    Label and descriptor streams with skid buffers
+Register file    pcs_ahb_regs      AHB-Lite slave, configuration, status, interrupt
+Clock crossing   pcs_cdc           Commit, status return and table commands between clocks
+Wrappers         pcs_sram_256x128, Macros, clock gates, two-flop synchronizers and the
+                 pcs_sram_256x32,  core reset synchronizer
+                 pcs_regfile_64x64,
+                 pcs_clock_gate,
+                 pcs_sync,
+                 pcs_reset_sync
+================ ================= =========================================================
+
+3. Points
+=========
+
+3.1 Conversion
+--------------
+
+Ingest looks up the elevation entry of the beat's sensor and ring and the
+azimuth entry of its column (interface document, section 3), each a pair
+(cos, sin) of signed values with 15 fraction bits. With r the range (0 when
+the intensity is below INTENSITY_MIN), q = column[11:10] and ``>>>`` an
+arithmetic shift right (rounding toward minus infinity):
+
+.. code-block:: none
+
+   rxy = (r * cos_el) >>> 15
+   rz  = (r * sin_el) >>> 15
+   u   = (rxy * cos_az) >>> 15
+   v   = (rxy * sin_az) >>> 15
+   (x, y) = (u, v), (-v, u), (-u, -v) or (v, -u) for q = 0, 1, 2, 3
+   z   = rz + MOUNT_HEIGHT[sensor]
+
+x, y and z are then saturated to the signed 16-bit range. A point with r = 0
+is stored as all zeros and takes no part in any sum.
+
+3.2 Buffer word
+---------------
+
+A point is 64 bits: x in [15:0], y in [31:16], z in [47:32] and the range in
+[63:48]. A buffer word holds both returns of one ring of one column, the first
+return in [63:0] and the second in [127:64]. Macro m of a bank holds columns
+2m and 2m + 1, at address ``{column[0], ring[6:0]}``.
+
+3.3 Bands
+---------
+
+The band of a point follows from its range: band 0 below E1, band 1 from E1 to
+below E2, band 2 from E2 to below E3, band 3 from E3 on. The band edges are
+compared as unsigned values.
+
+4. Ground fit
+=============
+
+4.1 Passes
+----------
+
+The fit of a sector has a seed pass followed by three refit passes. Each pass
+gives, for every band, the exact integer sums below over the points that it
+takes, and the solver turns each band's sums into a plane.
+
+.. code-block:: none
+
+   n, Sx, Sy, Sz, Sxx, Sxy, Syy, Sxz, Syz
+
+The seed pass is accumulated by ingest while the sector fills. It takes every
+point whose z is below the seed height of its band (``z < SEED_HEIGHT[band]``,
+signed). Refit pass p takes every point whose residual to its band's plane
+from pass p - 1 is within the threshold:
+
+.. code-block:: none
+
+   h = z - (c + ((a * x + b * y) >>> 14))
+   taken when |h| <= RESID_THRESH
+
+Products and sums are exact, so the order in which points are added does not
+matter. n needs 12 bits, Sx, Sy and Sz 28 bits signed, and the second-order
+sums 43 bits signed (Sxx reaches 2^41). A refit pass starts only when all four
+bands of the pass before it are solved.
+
+4.2 Solver arithmetic
+---------------------
+
+The solver computes each band's plane from its sums. All values are integers,
+``trunc`` divides rounding toward zero, and ``>>>`` rounds toward minus
+infinity.
+
+.. code-block:: none
+
+   Cxx = n * Sxx - Sx * Sx
+   Cxy = n * Sxy - Sx * Sy
+   Cyy = n * Syy - Sy * Sy
+   Cxz = n * Sxz - Sx * Sz
+   Cyz = n * Syz - Sy * Sz
+
+   m = max(|Cxx|, |Cxy|, |Cyy|, |Cxz|, |Cyz|)
+   s = max(0, bitlength(m) - 24)
+   cxx = Cxx >>> s   (and so on for the other four)
+
+   det = cxx * cyy - cxy * cxy
+   na  = cxz * cyy - cyz * cxy
+   nb  = cyz * cxx - cxz * cxy
+
+   a = trunc(na * 2^14 / det)
+   b = trunc(nb * 2^14 / det)
+   c = trunc((Sz * 2^14 - a * Sx - b * Sy) / (n * 2^14))
+
+bitlength(m) is the number of bits of m without leading zeros (0 for m = 0).
+The C values are below 2^53 in magnitude, the normalized ones below 2^24, and
+det, na and nb below 2^49.
+
+A band is degenerate when n < 3, when det <= 0, or when a, b or c falls
+outside the signed 16-bit range. A degenerate band takes its programmed
+default plane (DEFAULT_AB and DEFAULT_C of the bank's configuration) and is
+flagged. The default plane is the band's own, never another sensor's or an
+earlier sector's.
+
+The normalization keeps 24 bits of the largest centred sum and never less
+than the exact value's leading bits, so the plane is within one unit of a,
+b and c of the exact least-squares plane whenever the centred sums are at least
+2^12 times the truncation (about 1 cm of rms spread over a 40 m band).
+Smaller spreads are flagged degenerate by det <= 0 or fall back to less
+precise but bounded planes.
+
+4.3 Fit lanes
+-------------
+
+A lane takes one buffer word (two points) a cycle, computes band and residual
+of each point, and adds the taken points' products to its own sums for the
+four bands. With NUM_LANES lanes, a refit pass reads the 1,024 words of the
+bank in ``ceil(1024 / NUM_LANES)`` cycles: in cycle t, lane l reads macro
+``(NUM_LANES * t + l) mod 4`` at that macro's next address, so no macro is read
+twice in one cycle. The lanes' sums are added together before the solve.
+
+4.4 Sequence
+------------
+
+A bank moves through the states free, fill, full, fit, fitted and label. A
+sector opens in a free bank, which takes its copy of the configuration then.
+When the sector closes, its seed sums go to the solver, and then the three
+refit passes run, each followed by a solve. Only one bank fits at a time.
+After the third solve the bank waits for the run former, whose label pass reads
+it once. The bank is free again when the label pass has read its last word.
+Sectors leave the engine in the order in which they opened.
+
+4.5 Solver gap
+--------------
+
+The solver gap of a pass is the number of core_clk cycles from the cycle
+after the last word of the pass is read (for the seed pass, the cycle after
+the sector closes) to the cycle in which all four planes are ready. The design
+keeps it at or below 160 cycles. SOLVE_GAP_MAX reports the largest gap seen.
+
+5. Labels
+=========
+
+5.1 Ground test
+---------------
+
+The label pass reads the bank one word a cycle at most, in column order (column
+0 rings 0 to 127, then column 1, and so on). For each return with a range
+other than 0 it computes h against the final plane of the point's band, as in
+section 4.1. The point is ground when ``|h| <= GROUND_THRESH``, otherwise an
+obstacle point. h, saturated to 16 bits, is sent as the point's height.
+
+5.2 Runs
+--------
+
+Runs follow one return a ring: the selected point is the first return if it is
+an obstacle point, else the second return if that is one, else none. The ring
+state memory holds, for each ring, the selected point of the previous column:
+its range, its label and a valid flag.
+
+For ring r of column k with a selected point of range R and label to decide:
+
+.. code-block:: none
+
+   cont  = k > 0 and state[r].valid and |R - state[r].range| <= T0
+   below = r > 0 and ring r - 1 of column k has a selected point
+           (range Rb, label Lb) and |R - Rb| <= MERGE_THRESH
+
+   if cont:     L = state[r].label
+   elif below:  L = Lb
+   else:        L = next free label (1 to 254), or 255 when none is left
+
+   if cont and below and L != Lb and neither is 255:  union(L, Lb)
+
+A run that takes label 255 counts as an overflow run. The other return of the
+ring, when it is an obstacle point, takes L if its range is within
+MERGE_THRESH of R, and is otherwise unclustered (label 0, class 3). Every
+point that takes a label adds to that label's descriptor: its point count and
+its bounding box in x, y and z. The ring state of ring r becomes (R, L, valid)
+or, without a selected point, invalid.
+
+Labels restart at 1 in every sector, so column 0 never continues a run of the
+previous sector.
+
+5.3 Unions
+----------
+
+The equivalence table holds, for each label, its parent and a rank of three
+bits. A new label is its own parent with rank 0. ``find(x)`` follows the
+parents to the root. ``union(p, q)`` finds both roots and, when they differ,
+links the root of lower rank under the other; with equal ranks the higher
+label is linked under the lower, whose rank grows by one. The ranks bound
+every chain to seven links. A find may rewrite the parent of the label it
+started from to the root, which changes no root.
+
+Unions are carried out in the order in which the run former raises them. The
+roots, and so every output, depend only on that order.
+
+5.4 Continuation
+----------------
+
+The engine remembers the sensor and sector of the previous label pass. When
+that pass was the same sensor's preceding sector (sector number one lower,
+modulo 512), the sector is linked: the ring state then holds that sector's
+column 7. For ring r of column 0 of a linked sector, a selected point with
+``state[r].valid`` and ``|R - state[r].range| <= T0`` sets the continuation
+flag of its label. The first sector after a core reset is not linked.
+
+5.5 Fold
+--------
+
+After the label pass, the merger finds the root of every allocated label and
+adds each label's descriptor into its root's: the union of the bounding boxes,
+the sum of the points and the OR of the continuation flags. It then sends the
+header, the four planes and a record for each label (interface document,
+section 2.5). Label 255 is never part of a union and is sent as its own root.
+
+6. Throughput
+=============
+
+The cycle budget of one sector is given below for two lanes. The sector period
+is the largest stage time or half the sum of the three, whichever is more,
+because each bank passes through all three stages and two banks are in flight.
+
+==================================================== ========== ===========
+Stage                                                Typical    Worst
+==================================================== ========== ===========
+Fill, one beat a cycle                               2,048      2,048
+Fit: seed solve, 3 passes of 512, 3 solves           2,176      2,176
+Label pass, at most two cycles a ring                1,190      2,112
+Fold and descriptor output                           256        1,020
+Sector period                                        2,835      3,678
+Cycles a column                                      354        460
+==================================================== ========== ===========
+
+The typical sector is the urban scene of the sustained workload. The worst has
+no ground point, a new label on every ring and 254 labels, and stays within
+the chip's need of 1,297 cycles a column. Unions add to the label pass: each
+find takes one table read a link, at most eight, and the run former waits
+when four unions are pending.
+
+7. Clocks, resets and modes
+===========================
+
+The two clocks are asynchronous. Every crossing goes through pcs_cdc, a
+four-phase request and acknowledge handshake through two-flop synchronizers
+that qualifies held data, bounded by set_max_delay of 1.176 ns. The modes are
+given below.
+
+====== ============================= ============================= ===================
+Mode   core_clk                      hclk                          scan_en, test_mode
+====== ============================= ============================= ===================
+func   1.176 ns, 35 ps setup, 8 ps   2.5 ns, 75 ps setup, 8 ps     0, 0
+       hold uncertainty              hold uncertainty
+shift  10 ns, 35 ps, 8 ps            10 ns, 75 ps, 8 ps            1, 1
+====== ============================= ============================= ===================
+
+core_rst_n passes through two plain flops (pcs_reset_sync), so both its
+assertion and its release reach the core on core_clk edges. The synchronized
+reset resets the core flops synchronously, gates pts_tready, lbl_tvalid and
+dsc_tvalid, and forces the clock-gate enables on. In test_mode the
+synchronizer is bypassed and core_rst_n drives the core reset directly.
+hresetn is synchronous to hclk and resets the hclk flops directly. All flops
+reset synchronously, because ASAP7 has no scan flop with an asynchronous
+reset.
+
+Scan is full scan with 16 chains, each in one clock domain and balanced. ICG
+cells gate the clocks of each fit lane, the solver and the merger, with their
+test enable on scan_en.
