@@ -1,0 +1,22 @@
+// ============================================================================
+// pcs_sync.sv
+// Two-flop synchronizer for independent bits
+// ============================================================================
+
+module pcs_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // No reset, so the output follows its source within two edges
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
