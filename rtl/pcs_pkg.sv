@@ -39,6 +39,20 @@ package pcs_pkg;
     logic               enable;
   } pcs_cfg_t;
 
+  // Configuration reset values, as the register table
+  localparam pcs_cfg_t CFG_RESET = '{
+    default_plane : '0,
+    merge_thresh  : 16'd50,
+    run_break     : 16'd50,
+    ground_thresh : 16'd20,
+    resid_thresh  : 16'd20,
+    seed_height   : {4{16'd30}},
+    band_edge     : {16'd4000, 16'd2000, 16'd1000},
+    intensity_min : '0,
+    mount_height  : '0,
+    enable        : 1'b0
+  };
+
   // Core counters returned to hclk
   typedef struct packed {
     logic               idle;
