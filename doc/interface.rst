@@ -97,11 +97,16 @@ first rule that applies.
 #. Otherwise the beat is stored. Every position between the expected place and
    the beat is stored as no return and counted as a filled position.
 
-After a beat with pts_tlast, the rest of its column is stored as no return
-(filled), and the expected place moves to position 0 of the next column. A
-beat with pts_tlast in column 7 closes the sector. Closing a sector stores
-every remaining position of it as no return. A sector whose column 7 never
-ends is therefore closed only by the first beat of another sector.
+A new sector expects column 0, position 0, so the positions before its first
+beat are filled. After a beat with pts_tlast, the rest of its column is stored
+as no return (filled), and the expected place moves to position 0 of the next
+column. After position 255 without pts_tlast, the expected place also moves to
+the next column. A beat with pts_tlast in column 7 closes the sector. Closing a
+sector stores every remaining position of it as no return. A sector whose
+column 7 ends without pts_tlast stays open, drops its later beats, and is
+closed by the first beat of another sector. A dropped beat is ignored whole,
+its pts_tlast included. A beat that an intensity below INTENSITY_MIN turns
+into no return counts as stored, not filled.
 
 Every point of a closed sector is either a stored beat or no return, so no
 point of an earlier sector is ever processed again. Filling takes one cycle
@@ -186,7 +191,7 @@ degenerate      [16:13]     Bands whose final plane is the default plane
 records         [25:17]     Label records that follow, 0 to 255
 (reserved)      [31:26]     0
 ground          [47:32]     Points classed ground
-clustered       [63:48]     Points with a label
+clustered       [63:48]     Points with a label, overflow points included
 unclustered     [79:64]     Obstacle points without a label
 overflow        [95:80]     Points with the overflow label
 filled          [111:96]    Positions stored as no return by ingest
@@ -320,7 +325,8 @@ Address      Name              Access Reset        Fields
 ============ ================= ====== ============ ==================================================
 
 CTRL.ENABLE, like every configuration register, takes effect in the core at
-the next commit. The counters wrap at 2^32. STATUS.CORE_RESET is 1 while the
+the next commit. A CTRL write with COMMIT set commits the ENABLE value of that
+same write. The counters wrap at 2^32. STATUS.CORE_RESET is 1 while the
 core is in reset as seen by hclk. STATUS.IDLE is 1 when no sector is open,
 every bank is free and both output streams are empty.
 

@@ -169,7 +169,8 @@ det, na and nb below 2^49.
 A band is degenerate when n < 3, when det <= 0, or when a, b or c falls
 outside the signed 16-bit range. A degenerate band takes its programmed
 default plane (DEFAULT_AB and DEFAULT_C of the bank's configuration) and is
-flagged. The default plane is the band's own, never another sensor's or an
+flagged, and the next refit pass uses that plane. The point count of a final
+plane is n of the third refit pass. The default plane is the band's own, never another sensor's or an
 earlier sector's.
 
 The normalization keeps 24 bits of the largest centred sum and never less
@@ -218,7 +219,9 @@ The label pass reads the bank one word a cycle at most, in column order (column
 0 rings 0 to 127, then column 1, and so on). For each return with a range
 other than 0 it computes h against the final plane of the point's band, as in
 section 4.1. The point is ground when ``|h| <= GROUND_THRESH``, otherwise an
-obstacle point. h, saturated to 16 bits, is sent as the point's height.
+obstacle point. The thresholds are unsigned, and the ground and refit tests
+use the exact h. Only the height sent on the label stream is saturated to 16
+bits.
 
 5.2 Runs
 --------
@@ -242,7 +245,10 @@ For ring r of column k with a selected point of range R and label to decide:
 
    if cont and below and L != Lb and neither is 255:  union(L, Lb)
 
-A run that takes label 255 counts as an overflow run. The other return of the
+A run that opens with label 255, newly allocated or taken from the ring below,
+counts as an overflow run. A run continued from the previous column is not
+counted again, and a second return that joins a run of label 255 is an
+overflow point. The other return of the
 ring, when it is an obstacle point, takes L if its range is within
 MERGE_THRESH of R, and is otherwise unclustered (label 0, class 3). Every
 point that takes a label adds to that label's descriptor: its point count and
@@ -274,7 +280,8 @@ that pass was the same sensor's preceding sector (sector number one lower,
 modulo 512), the sector is linked: the ring state then holds that sector's
 column 7. For ring r of column 0 of a linked sector, a selected point with
 ``state[r].valid`` and ``|R - state[r].range| <= T0`` sets the continuation
-flag of its label. The first sector after a core reset is not linked.
+flag of its label, with the T0 of the sector being labelled. The first sector
+after a core reset is not linked.
 
 5.5 Fold
 --------
