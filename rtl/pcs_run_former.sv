@@ -237,7 +237,6 @@ module pcs_run_former
   logic [1:0][63:0]   height_point;
   logic signed [19:0] height_value [2];
   logic               height_close;
-  logic [5:0][15:0]   height_box;
   logic signed [32:0] plane_sum [2];
   logic [16:0]        range_gap;
 
@@ -256,7 +255,6 @@ module pcs_run_former
       height_valid <= product_valid;
   end
 
-  // Box of both returns, x, y and z minimum then maximum
   always_ff @(posedge clk) begin
     if (!stall && product_valid) begin
       height_word  <= product_word;
@@ -264,15 +262,6 @@ module pcs_run_former
       height_close <= range_gap <= 17'(merge_thresh);
       for (int i = 0; i < 2; i++)
         height_value[i] <= 20'(product_zc[i]) - 20'(plane_sum[i] >>> 14);
-      for (int axis = 0; axis < 3; axis++) begin
-        if ($signed(product_point[0][16*axis +: 16]) < $signed(product_point[1][16*axis +: 16])) begin
-          height_box[2*axis]   <= product_point[0][16*axis +: 16];
-          height_box[2*axis+1] <= product_point[1][16*axis +: 16];
-        end else begin
-          height_box[2*axis]   <= product_point[1][16*axis +: 16];
-          height_box[2*axis+1] <= product_point[0][16*axis +: 16];
-        end
-      end
     end
   end
 
@@ -296,8 +285,19 @@ module pcs_run_former
   logic [1:0]         point_obstacle;
   logic [1:0]         point_use;
   logic signed [19:0] ground_limit;
+  logic [95:0]        both_box;
 
   assign ground_limit = 20'(ground_thresh);
+
+  // Box of both returns, x, y and z minimum then maximum
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      if ($signed(height_point[0][16*axis +: 16]) < $signed(height_point[1][16*axis +: 16]))
+        both_box[32*axis +: 32] = {height_point[1][16*axis +: 16], height_point[0][16*axis +: 16]};
+      else
+        both_box[32*axis +: 32] = {height_point[0][16*axis +: 16], height_point[1][16*axis +: 16]};
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -345,7 +345,7 @@ module pcs_run_former
           class_height[i] <= height_value[i][15:0];
       end
       if (point_use == 2'b11)
-        class_box <= height_box;
+        class_box <= both_box;
       else
         for (int axis = 0; axis < 3; axis++) begin
           class_box[32*axis +: 16]    <= height_point[point_use[1]][16*axis +: 16];
