@@ -36,6 +36,7 @@ class Sector:
         self.filled = 0
         self.dropped = 0
         self.reset_before = False
+        self.abort = False
         # words[column * 128 + ring] = [(x, y, z, range), (x, y, z, range)]
         self.words = [[(0, 0, 0, 0), (0, 0, 0, 0)] for _ in range(WORDS)]
 
@@ -284,9 +285,14 @@ class Engine:
         unions = 0
         overflow_runs = 0
 
+        depth = [0]
+
         def find(label):
+            links = 0
             while parent[label] != label:
                 label = parent[label]
+                links += 1
+            depth[0] = max(depth[0], links)
             return label
 
         def union(first, second):
@@ -429,7 +435,7 @@ class Engine:
 
         summary = {"labels": allocated, "overflow_used": overflow_used, "unions": unions,
                    "clusters": sum(1 for label in range(1, allocated + 1) if find(label) == label),
-                   "linked": linked, "overflow_runs": overflow_runs, **counts}
+                   "linked": linked, "overflow_runs": overflow_runs, "depth": depth[0], **counts}
         return beats, descriptors, summary
 
 
@@ -441,8 +447,9 @@ def sector_list(seed):
     rng = random.Random(seed)
     sectors = []
 
-    def add(sector, reset=False):
+    def add(sector, reset=False, abort=False):
         sector.reset_before = reset
+        sector.abort = abort
         sectors.append(sector)
 
     add(urban_scene(rng, 2, 40))
@@ -466,6 +473,11 @@ def sector_list(seed):
     add(wall_scene(rng, 1, 10, 2000))
     add(wall_scene(rng, 1, 11, 2000), reset=True)
     add(wall_scene(rng, 1, 12, 2000))
+    # a core reset in the middle of a label pass, then the next sector
+    add(urban_scene(rng, 1, 13), abort=True)
+    add(urban_scene(rng, 1, 14))
+    add(patch_scene(rng, 1, 15), abort=True)
+    add(patch_scene(rng, 1, 16))
     for sector in sectors:
         sector.chain = sector is chain
     return sectors
@@ -479,6 +491,8 @@ def write_vectors(folder, seed):
         if sector.reset_before:
             engine.reset()
         beats, records, summary = engine.run(sector)
+        if sector.abort:
+            engine.reset()
         slots = [0] * PARAM_SLOTS
         slots[0:6] = [sector.ground_thresh, sector.run_break, sector.merge_thresh] + sector.band_edge
         for band in range(4):
@@ -488,7 +502,7 @@ def write_vectors(folder, seed):
         slots[22:28] = [sector.degenerate, sector.seed_degenerate, sector.sensor, sector.sector,
                         sector.filled, sector.dropped]
         slots[28] = len(records)
-        slots[29] = int(sector.reset_before) | int(sector.chain) << 1
+        slots[29] = int(sector.reset_before) | int(sector.chain) << 1 | int(sector.abort) << 2
         slots[30] = summary["labels"] + int(summary["overflow_used"])
         slots[31] = summary["overflow_runs"]
         params.extend(slots)
@@ -505,7 +519,7 @@ def write_vectors(folder, seed):
                 descriptors.append(0)
         report.append(f"{number:2d} {sector.name:8s} labels {summary['labels']:3d} "
                       f"overflow {int(summary['overflow_used'])} unions {summary['unions']:4d} "
-                      f"clusters {summary['clusters']:3d} linked {int(summary['linked'])} "
+                      f"clusters {summary['clusters']:3d} depth {summary['depth']} linked {int(summary['linked'])} "
                       f"ground {summary['ground']:4d} clustered {summary['clustered']:4d} "
                       f"unclustered {summary['unclustered']:4d} overflow points {summary['overflow']:4d}")
 

@@ -259,6 +259,8 @@ module pcs_label_tb;
   // ==========================================================================
 
   int            label_index = 0;
+  int            label_base = 0;
+  int            descriptor_base = 0;
   int            descriptor_sector = 0;
   int            descriptor_index = 0;
   int            done_count = 0;
@@ -276,7 +278,10 @@ module pcs_label_tb;
 
   // Label beats in order, held while not taken
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      label_index <= label_base;
+      label_held  <= 1'b0;
+    end else begin
       if (label_held && (lbl_tvalid !== 1'b1 || lbl_tdata !== held_label)) begin
         $error("label beat changed before it was taken");
         errors++;
@@ -296,7 +301,11 @@ module pcs_label_tb;
 
   // Descriptor beats in order, held while not taken
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      descriptor_sector <= descriptor_base;
+      descriptor_index  <= 0;
+      descriptor_held   <= 1'b0;
+    end else begin
       if (descriptor_held && (dsc_tvalid !== 1'b1 || {dsc_tlast, dsc_tdata} !== held_descriptor)) begin
         $error("descriptor beat changed before it was taken");
         errors++;
@@ -418,12 +427,15 @@ module pcs_label_tb;
   initial begin
     int     expected_overflow;
     int     timeout;
+    int     aborted;
+    int     overflow_before;
     lbl_start         = 1'b0;
     lbl_cfg           = 'x;
     lbl_fit           = 'x;
     lbl_info          = 'x;
     rst_n             = 1'b0;
     expected_overflow = 0;
+    aborted           = 0;
     repeat (RESET_CYCLES) @(posedge clk);
     rst_n   <= 1'b1;
     @(posedge clk);
@@ -437,10 +449,27 @@ module pcs_label_tb;
           @(posedge clk);
           timeout++;
         end
+        label_base      = sector * WORDS;
+        descriptor_base = sector;
         apply_reset();
         @(posedge clk);
       end
       repeat ($urandom % 3) @(posedge clk);
+
+      // A reset in the middle of the label pass loses the sector.
+      if ((param(sector, 29) & 4) != 0) begin
+        overflow_before = overflow_events;
+        start_sector(sector);
+        repeat (100 + $urandom % 800) @(posedge clk);
+        label_base      = (sector + 1) * WORDS;
+        descriptor_base = sector + 1;
+        apply_reset();
+        expected_overflow += overflow_events - overflow_before;
+        aborted++;
+        $display("sector %2d: reset in the label pass", sector);
+        continue;
+      end
+
       start_cycle = cycle;
       start_sector(sector);
       timeout = 0;
@@ -470,9 +499,10 @@ module pcs_label_tb;
       $error("%0d label beats, expected %0d", label_index, sector_count * WORDS);
       errors++;
     end
-    if (descriptor_sector != sector_count || done_count != sector_count || sector_done_count != sector_count) begin
-      $error("%0d descriptor sectors, %0d done pulses, %0d sector-done events for %0d sectors",
-             descriptor_sector, done_count, sector_done_count, sector_count);
+    if (descriptor_sector != sector_count || done_count != sector_count - aborted
+        || sector_done_count != sector_count - aborted) begin
+      $error("%0d descriptor sectors, %0d done pulses, %0d sector-done events for %0d sectors, %0d lost",
+             descriptor_sector, done_count, sector_done_count, sector_count, aborted);
       errors++;
     end
     if (overflow_events != expected_overflow) begin
