@@ -175,8 +175,6 @@ module pcs_merger
   logic [7:0]         rank_label;
   logic [2:0]         rank_value;
   logic               memo_valid;
-  logic [7:0]         memo_a;
-  logic [7:0]         memo_b;
   logic [7:0]         memo_root;
   logic [2:0]         memo_rank;
   logic               hit_first;
@@ -188,8 +186,8 @@ module pcs_merger
 
   // The memo holds the last union's labels and root, which stay exact until
   // the next union replaces them.
-  assign hit_first  = memo_valid && (op_first == memo_a || op_first == memo_b || op_first == memo_root);
-  assign hit_second = memo_valid && (op_second == memo_a || op_second == memo_b || op_second == memo_root);
+  assign hit_first  = memo_valid && (op_first == union_a || op_first == union_b || op_first == memo_root);
+  assign hit_second = memo_valid && (op_second == union_a || op_second == union_b || op_second == memo_root);
   assign op_pop     = phase == PASS && union_state == UNION_IDLE && op_valid;
   assign union_idle = union_state == UNION_IDLE && !op_valid;
 
@@ -538,10 +536,7 @@ module pcs_merger
           if (op_pop && op_is_union) begin
             union_a <= op_first;
             union_b <= op_second;
-            if (hit_first && hit_second) begin
-              memo_a <= op_first;
-              memo_b <= op_second;
-            end else begin
+            if (!(hit_first && hit_second)) begin
               union_state <= UNION_FIND;
               find_second <= hit_first || hit_second;
               find_label  <= hit_first ? op_second : op_first;
@@ -557,15 +552,11 @@ module pcs_merger
             if (parent == known_root) begin
               union_state <= UNION_IDLE;
               memo_valid  <= 1'b1;
-              memo_a      <= union_a;
-              memo_b      <= union_b;
               memo_root   <= known_root;
               memo_rank   <= known_rank;
             end else if (parent == find_label) begin
               union_state <= rank == known_rank ? UNION_RANK : UNION_IDLE;
               memo_valid  <= 1'b1;
-              memo_a      <= union_a;
-              memo_b      <= union_b;
               if (rank < known_rank) begin
                 memo_root <= known_root;
                 memo_rank <= known_rank;
@@ -585,8 +576,6 @@ module pcs_merger
             if (find_other == first_root) begin
               union_state <= UNION_IDLE;
               memo_valid  <= 1'b1;
-              memo_a      <= union_a;
-              memo_b      <= union_b;
               memo_root   <= first_root;
               memo_rank   <= first_rank;
             end else begin
