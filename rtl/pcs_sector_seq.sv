@@ -372,11 +372,31 @@ module pcs_sector_seq
   // Counters and events
   // ==========================================================================
 
+  // Inputs are registered once, so each counter adds from a flop
   logic [31:0] sector_count;
   logic [31:0] overflow_count;
   logic [31:0] malformed_count;
   logic [31:0] stall_count;
+  logic [1:0]  malformed_step;
+  logic        stall_step;
   logic        idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_event     <= '0;
+      malformed_step <= '0;
+      stall_step     <= 1'b0;
+      idle           <= 1'b1;
+    end else begin
+      core_event[EV_SECTOR_DONE] <= ev_sector_done;
+      core_event[EV_OVERFLOW]    <= ev_overflow;
+      core_event[EV_MALFORMED]   <= malformed_inc != 2'd0;
+      core_event[EV_DEGENERATE]  <= fit_done_now && pass_index == 2'(LAST_PASS) && solver_degenerate != 4'd0;
+      malformed_step             <= malformed_inc;
+      stall_step                 <= stall;
+      idle                       <= !ingest_open && bank_state[0] == BANK_FREE && bank_state[1] == BANK_FREE && out_empty;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -384,18 +404,11 @@ module pcs_sector_seq
       overflow_count  <= '0;
       malformed_count <= '0;
       stall_count     <= '0;
-      idle            <= 1'b1;
-      core_event      <= '0;
     end else begin
-      sector_count    <= sector_count + 32'(ev_sector_done);
-      overflow_count  <= overflow_count + 32'(ev_overflow);
-      malformed_count <= malformed_count + 32'(malformed_inc);
-      stall_count     <= stall_count + 32'(stall);
-      idle            <= !ingest_open && bank_state[0] == BANK_FREE && bank_state[1] == BANK_FREE && out_empty;
-      core_event[EV_SECTOR_DONE] <= ev_sector_done;
-      core_event[EV_OVERFLOW]    <= ev_overflow;
-      core_event[EV_MALFORMED]   <= malformed_inc != 2'd0;
-      core_event[EV_DEGENERATE]  <= fit_done_now && pass_index == 2'(LAST_PASS) && solver_degenerate != 4'd0;
+      sector_count    <= sector_count + 32'(core_event[EV_SECTOR_DONE]);
+      overflow_count  <= overflow_count + 32'(core_event[EV_OVERFLOW]);
+      malformed_count <= malformed_count + 32'(malformed_step);
+      stall_count     <= stall_count + 32'(stall_step);
     end
   end
 
