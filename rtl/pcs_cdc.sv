@@ -253,16 +253,17 @@ module pcs_cdc
 
   logic events_armed;
 
-  // A return already requested when hresetn ends was captured before the
-  // reset, so its counters are taken and its events dropped.
+  // A return taken in the first cycle after hresetn was captured before the
+  // core saw the reset, so its counters are kept and its events dropped.
+  // Any later return was captured after, because hresetn lasts far longer
+  // than the synchronizers.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       status_ack_host <= 1'b0;
       events_armed    <= 1'b0;
     end else begin
       status_ack_host <= status_request_seen;
-      if (!status_request_seen)
-        events_armed <= 1'b1;
+      events_armed    <= 1'b1;
     end
   end
 
