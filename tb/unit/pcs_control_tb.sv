@@ -953,6 +953,22 @@ module pcs_control_tb;
     next_cycle();
     expect_reg(ADDR_RESID_THRESH, 32'h0000_BEEF);
 
+    // Nor without HSEL, nor for IDLE and BUSY
+    for (int trial = 0; trial < 3; trial++) begin
+      ahb_hsel   = trial != 0;
+      ahb_haddr  = ADDR_RESID_THRESH;
+      ahb_htrans = trial == 0 ? 2'b10 : 2'(trial - 1);
+      ahb_hwrite = 1'b1;
+      ahb_hsize  = 3'b010;
+      next_cycle();
+      bus_idle();
+      ahb_hwdata = 32'h0000_0BAD;
+      if (ahb_hreadyout !== 1'b1)
+        fail("slave stalls a transfer that was not started");
+      next_cycle();
+    end
+    expect_reg(ADDR_RESID_THRESH, 32'h0000_BEEF);
+
     write_cfg(CFG_RESET);
   endtask
 
