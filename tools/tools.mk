@@ -1,0 +1,72 @@
+# ============================================================================
+# tools.mk
+# Commands of the synthesis, layout and equivalence tools
+# ============================================================================
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# tools/synth.tcl takes its settings from the SYNTH_* variables below.
+SYNTH_EFFORT ?= medium
+
+define synth_recipe
+	@mkdir -p $(SYNTH_DIR) $(FLOW_LOGS)
+	rm -rf $(SYNTH_DIR)/stages
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_VTS="$(FLOW_VTS)" \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACROS="$(MACROS)" SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(FLOW_LOGS)/synth.log
+endef
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# $(call layout_stage,script,log): one stage script in OpenROAD's Tcl, with
+# its inputs and outputs named by FLOW_* variables in the environment.
+layout_stage = $(LAYOUT_TOOL) -exit $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(2).log; exit 1; }
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real build folder with its inputs one level down.
+EQUIV_DIR   = $(realpath $(FLOW_DIR))/eqcheck
+EQUIV_LIBS  = $(FLOW_LIBS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+define eqcheck_recipe
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/$(TOP).ref.v $(RTL_FILES) \
+	    > $(FLOW_LOGS)/eqcheck_ref.log 2>&1 || { tail -30 $(FLOW_LOGS)/eqcheck_ref.log; exit 1; }
+	tclsh tools/strip_scan_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/net/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	EQCHECK_LIBS="$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))" EQCHECK_THREADS=$(FLOW_THREADS) \
+	    envsubst < tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -3 run.log; cp run.log $(realpath $(FLOW_LOGS))/eqcheck.log; exit $$status
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ============================================================================
+# Versions
+# ============================================================================
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) --version
+	@$(EQUIV_TOOL) --version
+	@poppy --version
+
+.PHONY: tool-versions
