@@ -367,7 +367,7 @@ module pcs_solver
     if (!rst_n)
       normalize <= 1'b0;
     else
-      normalize <= result_centred && (acc_tag.pair == 3'd4) && !start;
+      normalize <= result_centred && (acc_tag.pair == 3'd4);
 
   always_ff @(posedge clk)
     if (normalize)

@@ -223,13 +223,14 @@ module pcs_solver_tb;
       int gap;
       first = 4 * run;
 
-      // Every seventh solve is cut short by a fresh start
+      // Every seventh solve follows a start that it cuts short, at each
+      // offset from 0 to 140 cycles in turn
       if (run % 7 == 3) begin
         scramble_inputs();
         start = 1'b1;
         @(negedge clk);
         start = 1'b0;
-        repeat ($urandom_range(130, 0)) @(negedge clk);
+        repeat (restarts % 141) @(negedge clk);
         restarts++;
       end
 
