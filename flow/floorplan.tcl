@@ -1,0 +1,228 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macro row, taps and pins of pcs_top
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+}
+source [file join [file dirname [info script]] read_libraries.tcl]
+
+read_verilog $::env(FLOW_NETLIST)
+link_design $top_module
+read_sdc $::env(FLOW_SDC)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ============================================================================
+# Core size
+# ============================================================================
+
+# Utilization counts the cells as they will be at placement, with scan flops,
+# taps and macros. Port buffers, the scan enable tree and repair add about
+# placement_growth to the cell area after this point.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    foreach {plain twin} $scan_twins {
+        if {![regexp "^${plain}_(ASAP7_75t_.*)$" [$master getName] -> suffix]} continue
+        set scan [$db findMaster ${twin}_$suffix]
+        set cell_area [expr {$cell_area + (double([$scan getWidth]) - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+
+set site_width 0.054
+set row_height 0.27
+set tap_master_cell [$db findMaster $tap_master]
+set tap_area [expr {double([$tap_master_cell getWidth]) * [$tap_master_cell getHeight] / $dbu / $dbu}]
+
+set row_macro_height 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set row_macro_height [expr {max($row_macro_height, double([[$inst getMaster] getHeight]) / $dbu)}]
+    }
+}
+set channels [llength [lsearch -all $macro_row channel]]
+
+# Each row has a tap every two tap distances and an endcap at both ends of
+# each piece: one piece above the macro row, one in each channel beside it.
+# The taps follow the outline, so the size is found twice.
+set tap_count 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set total [expr {$cell_area * (1 + $placement_growth) + $macro_area + $tap_count * $tap_area}]
+    set core_height [expr {sqrt($total / $target_utilization / $core_aspect)}]
+    set core_width  [expr {$core_height * $core_aspect}]
+    set rows [expr {$core_height / $row_height}]
+    set macro_rows [expr {$row_macro_height / $row_height}]
+    set tap_count [expr {$rows * ceil($core_width / (2.0 * $tap_distance)) + 2 * ($rows - $macro_rows + $channels * $macro_rows)}]
+}
+set core_height [expr {round(ceil($core_height / $row_height)) * $row_height}]
+set core_width  [expr {round(ceil($core_width / $site_width)) * $site_width}]
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+set die_ux  [expr {$core_ux + $core_margin}]
+set die_uy  [expr {$core_uy + $core_margin}]
+
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+proc find_macro {macros slot} {
+    set found [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] "*.${slot}.*"]
+    if {[llength $found] != 1} {
+        error "macro slot $slot matches [llength $found] instances: $found"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {block name} {
+    set master [[$block findInst $name] getMaster]
+    set dbu [$block getDefUnits]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# The row's channels share what the macros leave of the core width.
+set row_width 0.0
+foreach {slot orient next} $macro_row {
+    lassign [macro_size $block [find_macro $macros $slot]] width height
+    set row_width [expr {$row_width + $width}]
+}
+set channel_width [expr {floor(($core_width - $row_width) / $channels / $site_width) * $site_width}]
+puts [format "macro row %.2f um, %d channels of %.3f um" $row_width $channels $channel_width]
+if {$channel_width < $channel_least} {
+    error "the macro row leaves channels of only $channel_width um"
+}
+
+set x $core_lx
+set row_top $core_ly
+set placed {}
+foreach {slot orient next} $macro_row {
+    set name [find_macro $macros $slot]
+    lassign [macro_size $block $name] width height
+    place_macro -macro_name $name -location [list $x $core_ly] -orientation $orient
+    lappend placed $name
+    set x [expr {$x + $width}]
+    set row_top [expr {max($row_top, $core_ly + $height)}]
+    if {$next eq "channel"} {
+        set x [expr {$x + $channel_width}]
+    }
+}
+
+foreach {slot orient east_offset south_offset} $band_macros {
+    set name [find_macro $macros $slot]
+    lassign [macro_size $block $name] width height
+    set x [expr {round(($core_ux - $east_offset - $width) / $site_width) * $site_width}]
+    set y [expr {round(($row_top + $south_offset) / $row_height) * $row_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    lappend placed $name
+}
+
+foreach inst $macros {
+    if {[$inst getName] ni $placed} {
+        error "macro [$inst getName] has no place in the floorplan"
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set sides {north {} west {} east {}}
+set file [open $pin_order_file]
+while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set side [lindex $line 0]
+    if {![dict exists $sides $side]} {
+        error "pin_order.cfg names the edge $side"
+    }
+    foreach word [lrange $line 1 end] {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> bus first last]} {
+            set step [expr {$first > $last ? -1 : 1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                dict lappend sides $side "$bus\[$bit\]"
+            }
+        } else {
+            dict lappend sides $side $word
+        }
+    }
+}
+close $file
+
+set ordered [concat {*}[dict values $sides]]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $ordered} {
+        error "port [$bterm getName] is missing from pin_order.cfg"
+    }
+}
+if {[llength $ordered] != [llength [lsort -unique $ordered]]} {
+    error "pin_order.cfg names a port twice"
+}
+
+# North pins spread over the edge less its corners, side pins over the logic
+# band above the macro row.
+proc spread {names layer start end fixed horizontal} {
+    set count [llength $names]
+    set pitch [expr {($end - $start) / $count}]
+    set at [expr {$start + $pitch / 2}]
+    foreach name $names {
+        set location [expr {$horizontal ? [list $at $fixed] : [list $fixed $at]}]
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set at [expr {$at + $pitch}]
+    }
+}
+
+spread [dict get $sides north] $pin_layer_north $pin_corner_keepout [expr {$die_ux - $pin_corner_keepout}] $die_uy 1
+set band_bottom [expr {$row_top + $macro_halo + $pin_corner_keepout}]
+set band_top    [expr {$die_uy - $pin_corner_keepout}]
+spread [dict get $sides west] $pin_layer_side $band_bottom $band_top 0 0
+spread [dict get $sides east] $pin_layer_side $band_bottom $band_top $die_ux 0
+
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,104 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of pcs_top by stage
+# ============================================================================
+
+set top_module             pcs_top
+set thread_count           6
+set lib_dir                $::env(PLATFORM_DIR)/lib/NLDM
+set lef_dir                $::env(PLATFORM_DIR)/lef
+set vt_flavours            $::env(FLOW_VTS)
+set macro_masters          {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set target_utilization     0.56
+set utilization_tolerance  0.01
+set placement_growth       0.04
+set core_aspect            1.5
+set core_margin            2.16
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25
+set macro_halo             1.08
+set channel_least          6.0
+
+# South row, west to east. Each macro is followed by a channel that its pins
+# face, or by the back of the next macro.
+set macro_row {
+    u_elev_table   MY  channel
+    u_azim_table   R0  abut
+    u_buf_a0       MY  channel
+    u_buf_b0       R0  abut
+    u_buf_a1       MY  channel
+    u_buf_b1       R0  abut
+    u_buf_a2       MY  channel
+    u_buf_b2       R0  abut
+    u_buf_a3       MY  channel
+    u_buf_b3       R0  abut
+    u_desc_table   MY  channel
+}
+
+# Logic band macros, placed by the distances from the core's east edge to the
+# macro's east edge and from the top of the row to the macro's south edge.
+set band_macros {
+    u_ring_state   R0  44.0  8.0
+    u_equiv_table  R0  24.0  8.0
+}
+
+set pin_order_file         [file join [file dirname [info script]] pin_order.cfg]
+set pin_layer_north        M5
+set pin_layer_side         M4
+set pin_corner_keepout     10.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width             0.018
+set m5_strap_width         0.12
+set m5_strap_pitch         5.4
+set m6_strap_width         0.288
+set m6_strap_pitch         5.4
+set m7_strap_width         0.544
+set m7_strap_pitch         10.8
+set macro_m5_pitch         2.16
+set macro_grid_halo        0.54
+set m6_m7_cut_pitch        {0.34 0.08}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_twins {
+    DFFHQNx1  SDFHx1
+    DFFHQNx2  SDFHx2
+    DFFHQNx3  SDFHx3
+}
+set scan_chain_file        [file join [file dirname [info script]] .. constraints pcs_scan_chains.tcl]
+set scan_band_height       10.0
+set scan_enable_group      24
+set scan_buffer_leaf       BUFx4_ASAP7_75t_R
+set scan_buffer_trunk      BUFx12f_ASAP7_75t_R
+set chain_spread           2
+set chain_excess           0.10
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density          0.62
+set place_seed             1
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+set port_buffer            BUFx4_ASAP7_75t_R
+
+# Flops without a scan twin, latches and the platform's congestion set.
+set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+set report_path_count      20
