@@ -1,0 +1,214 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains by location and the scan enable tree
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $scan_chain_file
+set_thread_count $thread_count
+
+read_db $::env(FLOW_IN)
+source [file join [file dirname [info script]] read_libraries.tcl]
+read_sdc $::env(FLOW_SDC)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+source [file join [file dirname [info script]] netlist_trace.tcl]
+
+# ============================================================================
+# Flops by clock domain
+# ============================================================================
+
+# A synchronizer's first stage is kept next to its second stage in the chain,
+# so that it feeds nothing else and never ends a chain.
+set domain       [clock_domains $block]
+set flops        [dict keys $domain]
+set follower     [synchronizer_stages $domain {core_rst_n}]
+set first_stages [dict keys $follower]
+puts "scan: [llength $flops] flops, [llength $first_stages] synchronizer first stages"
+
+# ============================================================================
+# Chain order
+# ============================================================================
+
+# Units are single flops or synchronizer pairs. Each domain's units are cut
+# into slices west to east, one slice a chain, and each slice runs in bands
+# from north to south, turning at each band's end.
+set seconds [dict values $follower]
+set chains {}
+foreach {clock numbers} $scan_chain_clocks {
+    set units {}
+    foreach flop $flops {
+        if {[dict get $domain $flop] ne $clock || $flop in $seconds} continue
+        set unit [list $flop]
+        if {[dict exists $follower $flop]} { lappend unit [dict get $follower $flop] }
+        lassign [centre $flop] x y
+        lappend units [list $x $y $unit]
+    }
+    set total [tcl::mathop::+ {*}[lmap unit $units { llength [lindex $unit 2] }]]
+    set units [lsort -integer -index 0 $units]
+    set per_chain [expr {double($total) / [llength $numbers]}]
+    set taken 0
+    set slice {}
+    set slices {}
+    foreach unit $units {
+        lappend slice $unit
+        incr taken [llength [lindex $unit 2]]
+        if {$taken >= $per_chain * ([llength $slices] + 1) && [llength $slices] < [llength $numbers] - 1} {
+            lappend slices $slice
+            set slice {}
+        }
+    }
+    lappend slices $slice
+
+    set band [expr {round($scan_band_height * $dbu)}]
+    foreach number $numbers slice $slices {
+        set rows {}
+        foreach unit $slice {
+            lassign $unit x y
+            dict lappend rows [expr {-($y / $band)}] $unit
+        }
+        set order {}
+        set turn 0
+        foreach key [lsort -integer [dict keys $rows]] {
+            set row [lsort -integer -index 0 [dict get $rows $key]]
+            if {$turn} { set row [lreverse $row] }
+            set turn [expr {!$turn}]
+            foreach unit $row { lappend order {*}[lindex $unit 2] }
+        }
+        dict set chains $number [list $clock $order]
+    }
+}
+
+# ============================================================================
+# Scan data
+# ============================================================================
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set tie_cells {}
+dict for {number chain} $chains {
+    lassign $chain clock order
+    set scan_in [$block findBTerm "scan_in\[$number\]"]
+    set scan_out [$block findBTerm "scan_out\[$number\]"]
+
+    set previous [$scan_in getNet]
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [output_net $block $flop QN]
+    }
+
+    # scan_out is tied low until now. The buffer nearest the tie cell is moved
+    # onto the last flop.
+    set net [$scan_out getNet]
+    set nearest ""
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [is_port $driver]} {
+            error "scan_out\[$number\] has no driver"
+        }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} break
+        set nearest [input_pin $inst]
+        set net [$nearest getNet]
+    }
+    if {![string match TIE* [[$inst getMaster] getName]] || $nearest eq ""} {
+        error "scan_out\[$number\] is not a buffered tie"
+    }
+    lappend tie_cells $inst
+    $nearest disconnect
+    $nearest connect $previous
+    puts "scan chain $number: $clock, [llength $order] flops"
+}
+
+foreach tie [lsort -unique $tie_cells] {
+    set net [[output_pin $tie] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+
+foreach number [dict keys $chains] {
+    insert_buffer -buffer_cell $port_buffer -net "scan_in\[$number\]" \
+        -buffer_name scan_in_${number}_buffer -net_name scan_in_${number}_buffered
+}
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# Along each chain, groups of flops share a leaf buffer at their centre. The
+# leaves of a chain share a trunk buffer, and the trunks and clock gates hang
+# from one buffer at the port.
+proc place_buffer {block master name net_in net_out x y} {
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $net_in
+    [$inst findITerm Y] connect $net_out
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set leaf_master  [$db findMaster $scan_buffer_leaf]
+set trunk_master [$db findMaster $scan_buffer_trunk]
+set port_net     [[$block findBTerm scan_en] getNet]
+set root_net     [odb::dbNet_create $block scan_en_root]
+
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+
+dict for {number chain} $chains {
+    lassign $chain clock order
+    set trunk_net [odb::dbNet_create $block scan_en_chain_$number]
+    set leaves {}
+    for {set first 0} {$first < [llength $order]} {incr first $scan_enable_group} {
+        set group [lrange $order $first [expr {$first + $scan_enable_group - 1}]]
+        set leaf_net [odb::dbNet_create $block scan_en_chain_${number}_$first]
+        set sum_x 0
+        set sum_y 0
+        foreach flop $group {
+            [$flop findITerm SE] connect $leaf_net
+            lassign [centre $flop] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        place_buffer $block $leaf_master scan_en_leaf_${number}_$first $trunk_net $leaf_net $x $y
+        lappend leaves [list $x $y]
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / [llength $leaves]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves]}]
+    place_buffer $block $trunk_master scan_en_trunk_$number $root_net $trunk_net $x $y
+}
+
+set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+place_buffer $block $trunk_master scan_en_root_buffer $port_net $root_net \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set file [open $::env(FLOW_OUT_CHAINS) w]
+dict for {number chain} $chains {
+    lassign $chain clock order
+    puts $file "$number $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+}
+close $file
+
+global_connect
+write_db $::env(FLOW_OUT)
