@@ -13,6 +13,7 @@ here with Python integers.
 """
 
 import argparse
+import math
 import random
 import sys
 
@@ -138,7 +139,6 @@ def case_plane(rng):
 
 def case_wedge(rng):
     """One sector of a spinning sensor: 0.7 degrees of azimuth."""
-    import math
     count = random_count(rng)
     azimuth = rng.uniform(0, 2 * math.pi)
     near = rng.choice([100, 1000, 2000, 4000])
