@@ -266,11 +266,13 @@ irq                out   Interrupt, active high, registered on hclk
 ================== ===== =======================================================
 
 A transfer starts in the address phase when ahb_hsel, ahb_hready and
-ahb_htrans[1] are 1. Address bits [1:0] are ignored. Every access completes
-with OKAY and no wait state, except these cases.
+ahb_htrans[1] are 1. Address bits [1:0] and ahb_htrans[0] are not used. Every
+access completes with OKAY and no wait state, except these cases.
 
 - A size other than 32 bits ends with an ERROR response, and a write does
   nothing.
+- Every write to CTRL takes one wait state, because COMMIT is known only from
+  the write data.
 - A write to CTRL with COMMIT set, and a write to TABLE_CMD, inserts wait
   states until the core has carried out the command, then ends with OKAY. If
   the core is in reset when the command is issued, or enters reset before it
@@ -301,7 +303,7 @@ Address      Name              Access Reset        Fields
 0x008        IRQ_STATUS        W1C    0            [0] SECTOR_DONE, [1] OVERFLOW, [2] MALFORMED,
                                                    [3] DEGENERATE
 0x00C        IRQ_ENABLE        RW     0            [3:0] one enable for each IRQ_STATUS flag
-0x010        STATUS            RO     1            [0] CORE_RESET, [1] IDLE
+0x010        STATUS            RO     -            [0] CORE_RESET (live), [1] IDLE (0 at reset)
 0x014        SECTOR_COUNT      RO     0            Sectors whose descriptor stream has ended
 0x018        OVERFLOW_COUNT    RO     0            Runs given the overflow label
 0x01C        MALFORMED_COUNT   RO     0            Dropped beats plus filled positions
@@ -378,17 +380,20 @@ edges, two edges after the pin. While the core is in reset:
   configuration takes its reset values (ENABLE is 0), and the counters and
   pending events of the core are cleared;
 - the hclk registers keep their values, a command in progress ends with
-  ERROR, and STATUS.CORE_RESET reads 1 once the reset has been seen by hclk.
+  ERROR and is not carried out later, and STATUS.CORE_RESET reads 1 once the
+  reset has been seen by hclk.
 
 After the core reset ends, software must commit again to set ENABLE.
 Table contents survive a core reset.
 
 hresetn is synchronous to hclk and resets the hclk logic directly, so an
-access in the first cycle after it ends is taken. While hresetn is 0,
-ahb_hreadyout is 1, ahb_hresp is 0 and irq is 0. The hclk registers take their
-reset values. The core keeps running on its shadow configuration, and no
-sector is lost. A command that was in progress may be carried out by the core
-once. Events that occur while hresetn is 0 are not recorded.
+access in the first cycle after it ends is taken. From the first hclk edge
+that samples hresetn low, ahb_hreadyout is 1, ahb_hresp is 0 and irq is 0. The
+hclk registers take their reset values, and the counter registers read zero
+until the next status return. The core keeps running on its shadow
+configuration, and no sector is lost. A command that was in progress may be
+carried out by the core once. Events not yet raised in IRQ_STATUS when hresetn
+asserts, and events that occur while it is 0, are not recorded.
 
 4.3 Minimum reset length
 ------------------------

@@ -163,8 +163,8 @@ infinity.
    c = trunc((Sz * 2^14 - a * Sx - b * Sy) / (n * 2^14))
 
 bitlength(m) is the number of bits of m without leading zeros (0 for m = 0).
-The C values are below 2^53 in magnitude, the normalized ones below 2^24, and
-det, na and nb below 2^49.
+The C values are below 2^53 in magnitude, the normalized ones within
+[-2^24, 2^24], so they need 25 bits signed, and det, na and nb are below 2^49.
 
 A band is degenerate when n < 3, when det <= 0, or when a, b or c falls
 outside the signed 16-bit range. A degenerate band takes its programmed
@@ -173,12 +173,14 @@ flagged, and the next refit pass uses that plane. The point count of a final
 plane is n of the third refit pass. The default plane is the band's own, never another sensor's or an
 earlier sector's.
 
-The normalization keeps 24 bits of the largest centred sum and never less
-than the exact value's leading bits, so the plane is within one unit of a,
-b and c of the exact least-squares plane whenever the centred sums are at least
-2^12 times the truncation (about 1 cm of rms spread over a 40 m band).
-Smaller spreads are flagged degenerate by det <= 0 or fall back to less
-precise but bounded planes.
+The normalization keeps 24 bits of the largest centred sum. Its error in the
+plane follows how far det cancels, not the size of the sums. Over point sets
+spread in both x and y the result stays within about two units of a and b of
+the exact least-squares plane. A sector is only 0.7 degrees wide, so within
+one band the points lie close to a line through the sensor and det cancels
+strongly. There the slope across the sector can be off by a few hundred units
+(a few percent), which moves the plane by well under the ground threshold
+within the sector. The reference model computes exactly the same values.
 
 4.3 Fit lanes
 -------------
