@@ -17,7 +17,7 @@ module pcs_tb;
   string  test         = "workload";
   int     seed         = 1;
   string  cases_dir    = "tests/cases";
-  real    watchdog_us  = 600.0;
+  real    watchdog_us  = 200.0;
 
   // ==========================================================================
   // Clocks
@@ -240,6 +240,19 @@ module pcs_tb;
   // ==========================================================================
 
   // Checks start once a reset has acted, because the flops start unknown.
+  // Handshakes high at the last sample before a core reset reaches the core,
+  // so that reset_core can show that its resets cut live transfers.
+  logic [2:0] handshakes_last = 3'b000;
+  logic [2:0] handshakes_cut  = 3'b000;
+  logic       was_in_reset    = 1'b0;
+
+  always @(posedge core_sample) begin
+    if (core_in_reset && !was_in_reset)
+      handshakes_cut = handshakes_cut | handshakes_last;
+    handshakes_last = {pts_tready === 1'b1, lbl_tvalid === 1'b1, dsc_tvalid === 1'b1};
+    was_in_reset    = core_in_reset;
+  end
+
   always @(posedge core_sample) begin
     if (core_in_reset)
       core_armed = 1;
@@ -398,8 +411,8 @@ module pcs_tb;
       end else begin
         seen = 0;
       end
-      if ($realtime - start > 300000.0)
-        bench_fail($sformatf("case %s: STATUS.IDLE not reached in 300 us (STATUS 0x%08h)",
+      if ($realtime - start > 100000.0)
+        bench_fail($sformatf("case %s: STATUS.IDLE not reached in 100 us (STATUS 0x%08h)",
                              case_name, status));
     end
   endtask
@@ -529,7 +542,7 @@ module pcs_tb;
 
     while (!(u_lbl.done() && u_dsc.done())) begin
       @(posedge core_drive);
-      if (core_cycle - start > 200000)
+      if (core_cycle - start > 50000)
         bench_fail($sformatf("case %s: outputs stopped at label beat %0d of %0d, descriptor beat %0d of %0d",
                              case_name, u_lbl.index, u_lbl.count, u_dsc.index, u_dsc.count));
     end
@@ -764,8 +777,13 @@ module pcs_tb;
     for (int k = 0; k < 4; k++)
       u_ahb.expect_read(TABLE_DATA0 + 12'(4 * k), words[0][0][32 * k +: 32], "TABLE_DATA after a refused command");
 
-    // Interrupts from a short run of sectors
-    play_case("short", 0);
+    // Interrupts from a short run of sectors, with the last descriptors held
+    load_case("short");
+    fork
+      play(0, stim_count);
+      check_idle_with_descriptors();
+    join
+    finish_case(0);
     u_ahb.write(IRQ_ENABLE, 32'h0);
     u_ahb.read(IRQ_STATUS, status);
     if (!status[0])
@@ -787,6 +805,37 @@ module pcs_tb;
       u_ahb.write(IRQ_ENABLE, 32'h0);
     end
     u_ahb.expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing every flag");
+  endtask
+
+  // STATUS.IDLE must stay 0 while the last descriptor beat waits for
+  // dsc_tready, with no sector open, every bank free and the fold done.
+  task automatic check_idle_with_descriptors();
+    logic [31:0] status;
+    longint      start;
+
+    wait (u_dsc.index >= u_dsc.count - 1);
+    u_dsc.set_ready(READY_HOLD, 1);
+    start = core_cycle;
+    do begin
+      @(posedge core_sample);
+      if (core_cycle - start > 20000)
+        bench_fail("the last descriptor beat never came");
+    end while (dsc_tvalid !== 1'b1);
+    if (u_dsc.done())
+      bench_fail("the descriptor stream ended before it could be held");
+
+    ahb_hold = 1;
+    wait (!u_ahb.busy);
+    u_ahb.cycles(48);
+    for (int i = 0; i < 4; i++) begin
+      u_ahb.read(STATUS, status);
+      if (status[1])
+        bench_fail($sformatf("STATUS.IDLE reads 1 with descriptor beat %0d of %0d waiting",
+                             u_dsc.index, u_dsc.count));
+      u_ahb.cycles(10);
+    end
+    ahb_hold = 0;
+    u_dsc.set_ready(READY_ALWAYS, 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -873,6 +922,10 @@ module pcs_tb;
       u_ahb.cycles(48);
       u_ahb.expect_read(STATUS, STATUS_IDLE, "STATUS after the core reset");
     end
+
+    if (handshakes_cut != 3'b111)
+      bench_fail($sformatf("reset_core: the resets never cut a live handshake (pts_tready, lbl_tvalid, dsc_tvalid seen %b)",
+                           handshakes_cut));
 
     // Fresh sectors after the last reset
     u_ahb.cycles(48);

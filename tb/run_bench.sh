@@ -5,8 +5,9 @@
 # ============================================================================
 
 # Usage: run_bench.sh LOG_DIR COMMAND [ARGUMENT...]
-# Entries come from design.json's bench.plusargs, else from BENCH_RUNS
-# (entries separated by ';'). +period_ns is added last, as sign-off does.
+# Entries come from BENCH_ENTRIES when it is set, else from design.json's
+# bench.plusargs, else from BENCH_RUNS (entries separated by ';').
+# +period_ns is added last, as sign-off does.
 
 set -u
 log_dir=$1
@@ -16,7 +17,9 @@ mkdir -p "$log_dir"
 period=${BENCH_PERIOD_NS:-1.176}
 limit=${BENCH_TIMEOUT_S:-120}
 
-if [ -f design.json ] && python3 -c 'import json, sys; sys.exit(0 if (json.load(open("design.json")).get("bench") or {}).get("plusargs") else 1)' 2>/dev/null; then
+if [ -n "${BENCH_ENTRIES:-}" ]; then
+    entries=$(printf '%s' "$BENCH_ENTRIES" | tr ';' '\n')
+elif [ -f design.json ] && python3 -c 'import json, sys; sys.exit(0 if (json.load(open("design.json")).get("bench") or {}).get("plusargs") else 1)' 2>/dev/null; then
     entries=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 else
     entries=$(printf '%s' "${BENCH_RUNS:-}" | tr ';' '\n')
