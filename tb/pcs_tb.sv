@@ -303,6 +303,8 @@ module pcs_tb;
 
   logic [159:0] stim [STIM_DEPTH];
   int           stim_count   = 0;
+  logic [9:0]   other_word   = '0;
+  logic [127:0] last_table   = '0;
   logic [43:0]  regs_expected [REGS_DEPTH];
   int           regs_count   = 0;
   string        case_name    = "";
@@ -329,6 +331,15 @@ module pcs_tb;
       bench_fail($sformatf("case %s: stim.hex holds fewer records than %0d", name, stim_count));
     if (stim[stim_count + 1] !== '1)
       bench_fail($sformatf("case %s: stim.hex holds more records than %0d", name, stim_count));
+
+    // TABLE_DATA holds the last table word loaded, and other_word names a
+    // loaded word with other contents.
+    for (int i = 1; i <= stim_count; i++)
+      if (stim[i][159:156] == 4'd3)
+        last_table = stim[i][127:0];
+    for (int i = 1; i <= stim_count; i++)
+      if (stim[i][159:156] == 4'd3 && stim[i][127:0] != last_table)
+        other_word = stim[i][137:128];
 
     file = $fopen({path, "/regs.hex"}, "r");
     if (file == 0)
@@ -900,7 +911,7 @@ module pcs_tb;
           u_ahb.read(STATUS, status);
           if (!status[0])
             bench_fail($sformatf("STATUS.CORE_RESET reads 0 %.1f ns into the core reset", $realtime - fall));
-          u_ahb.transfer(1, TABLE_CMD, 32'h0000_0000, 3'd2, unused, error, cut);
+          u_ahb.transfer(1, TABLE_CMD, {22'h0, other_word}, 3'd2, unused, error, cut);
           if (!error)
             bench_fail("table command issued during the core reset ended with OKAY");
           $display("reset_core: command refused after %0d wait states, %.1f ns into the reset",
@@ -921,6 +932,11 @@ module pcs_tb;
       expect_pts_ready(1'b1, 64, "commit after the core reset");
       u_ahb.cycles(48);
       u_ahb.expect_read(STATUS, STATUS_IDLE, "STATUS after the core reset");
+
+      // The refused read command is never carried out.
+      for (int i = 0; i < 4; i++)
+        u_ahb.expect_read(TABLE_DATA0 + 12'(4 * i), last_table[32 * i +: 32],
+                          "TABLE_DATA after a table command refused during a core reset");
     end
 
     if (handshakes_cut != 3'b111)
@@ -1040,6 +1056,14 @@ module pcs_tb;
         if (!cut && !error && data !== new_word)
           bench_fail($sformatf("table write ended with OKAY before a %s but word %0d kept its old value",
                                core ? "core reset" : "hresetn", word));
+        if (core) begin
+          logic [127:0] again;
+          u_ahb.cycles(40);
+          table_read(table_select, word, again);
+          if (again !== data)
+            bench_fail($sformatf("table write cut by a core reset took effect later: word %0d read 0x%032h, then 0x%032h",
+                                 word, data, again));
+        end
         outcome[(data === new_word) ? 1 : 0]++;
         if (error)
           outcome[2]++;
@@ -1082,6 +1106,11 @@ module pcs_tb;
         if (core) begin
           u_ahb.expect_read(CTRL, CTRL_ENABLE, "CTRL after a core reset");
           u_ahb.expect_read(MERGE_THRESH, threshold, "MERGE_THRESH after a core reset");
+          repeat (100) begin
+            @(posedge core_sample);
+            if (pts_tready !== 1'b0)
+              bench_fail($sformatf("pts_tready rose after a core reset %0d cycles into a commit", offset));
+          end
         end else begin
           u_ahb.expect_read(CTRL, 32'h0, "CTRL after hresetn");
           u_ahb.expect_read(MERGE_THRESH, 32'h32, "MERGE_THRESH after hresetn");
