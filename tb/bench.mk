@@ -34,7 +34,10 @@ BENCH_BINARY := $(BENCH_DIR)/obj_dir/$(BENCH_TOP)
 
 .PHONY: bench bench-build
 
-bench-build:
+bench-build: $(BENCH_ROOT)/$(BENCH_BINARY)
+
+$(BENCH_ROOT)/$(BENCH_BINARY): $(addprefix $(BENCH_ROOT)/,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES))
+	mkdir -p $(BENCH_ROOT)/$(BENCH_DIR)
 	cd $(BENCH_ROOT) && verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj_dir -o $(BENCH_TOP) \
 	    $(filter-out $(BENCH_MODELS),$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
