@@ -22,7 +22,8 @@ BENCH_RTL    := $(shell cd $(BENCH_ROOT) && if [ -f design.json ]; then \
 # One entry per run, separated by ';', used until design.json lists them
 BENCH_RUNS   := +test=workload;+test=review_scenes;+test=overflow;+test=malformed;\
 +test=config;+test=degenerate;+test=backpressure +seed=7;+test=tables +seed=11;\
-+test=reset_core;+test=reset_ahb;+test=reset_both +seed=3 +verilator+rand+reset+2
++test=reset_core;+test=reset_ahb;+test=reset_both +seed=3 +verilator+rand+reset+2;\
++test=backpressure +case=review_scenes +seed=5
 
 export BENCH_RUNS
 

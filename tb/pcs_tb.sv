@@ -649,12 +649,15 @@ module pcs_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_backpressure();
+    string name = "bp";
+
+    void'($value$plusargs("case=%s", name));
     power_on_reset();
     u_lbl.set_ready(READY_RANDOM, seed * 3 + 1);
     u_dsc.set_ready(READY_RANDOM, seed * 5 + 2);
     u_points.gaps        = new(seed * 7 + 3);
     u_points.gap_percent = 20;
-    play_case("bp", 0);
+    play_case(name, 0);
   endtask
 
   // --------------------------------------------------------------------------
