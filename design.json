@@ -74,7 +74,8 @@
       "+test=tables +seed=11",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=backpressure +case=review_scenes +seed=5"
     ]
   },
   "spec": "doc/plan.rst",
