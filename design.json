@@ -74,7 +74,7 @@
       "+test=tables +seed=11",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_both +seed=3",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2",
       "+test=backpressure +case=review_scenes +seed=5"
     ]
   },
