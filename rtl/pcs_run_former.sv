@@ -122,6 +122,8 @@ module pcs_run_former
   logic               return_valid;
   logic               return_pop;
   logic [127:0]       return_word;
+  logic [1:0][1:0]    arrival_band;
+  logic [1:0][1:0]    return_band;
   logic [2:0]         outstanding;
 
   // Every word in flight must fit the return FIFO, because the bank's data
@@ -148,13 +150,28 @@ module pcs_run_former
     end
   end
 
-  pcs_fifo #(.WIDTH(128), .DEPTH(3)) u_return_fifo (
+  // The band of each return is found as its word arrives, so the plane
+  // select after the FIFO is a plain multiplexer.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      if (lbl_rd_data[64*i+48 +: 16] < band_edge[0])
+        arrival_band[i] = 2'd0;
+      else if (lbl_rd_data[64*i+48 +: 16] < band_edge[1])
+        arrival_band[i] = 2'd1;
+      else if (lbl_rd_data[64*i+48 +: 16] < band_edge[2])
+        arrival_band[i] = 2'd2;
+      else
+        arrival_band[i] = 2'd3;
+    end
+  end
+
+  pcs_fifo #(.WIDTH(132), .DEPTH(3)) u_return_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (read_pending[1]),
-    .push_data (lbl_rd_data),
+    .push_data ({arrival_band, lbl_rd_data}),
     .pop       (return_pop),
-    .head      (return_word),
+    .head      ({return_band, return_word}),
     .not_empty (return_valid),
     .count     (return_count)
   );
@@ -176,7 +193,6 @@ module pcs_run_former
       select_valid <= return_valid;
   end
 
-  // Band from the unsigned range against E1 to E3
   always_ff @(posedge clk) begin
     if (accept_start)
       next_word <= '0;
@@ -185,45 +201,72 @@ module pcs_run_former
     if (return_pop) begin
       select_word  <= next_word;
       select_point <= return_word;
+      for (int i = 0; i < 2; i++)
+        select_plane[i] <= fit.plane[return_band[i]];
+    end
+  end
+
+  // ==========================================================================
+  // Partial products
+  // ==========================================================================
+
+  // Each product a * x is split at the low byte of x, as a * x[15:8] * 256
+  // plus a * x[7:0], and the halves are added in the next stage.
+  logic               part_valid;
+  logic [9:0]         part_word;
+  logic [1:0][63:0]   part_point;
+  logic signed [23:0] part_ax_low [2];
+  logic signed [23:0] part_ax_high [2];
+  logic signed [23:0] part_by_low [2];
+  logic signed [23:0] part_by_high [2];
+  logic signed [17:0] part_zc [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      part_valid <= 1'b0;
+    else if (!stall)
+      part_valid <= select_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && select_valid) begin
+      part_word  <= select_word;
+      part_point <= select_point;
       for (int i = 0; i < 2; i++) begin
-        if (return_word[64*i+48 +: 16] < band_edge[0])
-          select_plane[i] <= fit.plane[0];
-        else if (return_word[64*i+48 +: 16] < band_edge[1])
-          select_plane[i] <= fit.plane[1];
-        else if (return_word[64*i+48 +: 16] < band_edge[2])
-          select_plane[i] <= fit.plane[2];
-        else
-          select_plane[i] <= fit.plane[3];
+        part_ax_low[i]  <= select_plane[i].a * $signed({1'b0, select_point[i][7:0]});
+        part_ax_high[i] <= select_plane[i].a * $signed(select_point[i][15:8]);
+        part_by_low[i]  <= select_plane[i].b * $signed({1'b0, select_point[i][23:16]});
+        part_by_high[i] <= select_plane[i].b * $signed(select_point[i][31:24]);
+        part_zc[i]      <= 18'($signed(select_point[i][47:32])) - 18'(select_plane[i].c);
       end
     end
   end
 
   // ==========================================================================
-  // Products
+  // Plane sums
   // ==========================================================================
 
   logic               product_valid;
   logic [9:0]         product_word;
   logic [1:0][63:0]   product_point;
-  logic signed [31:0] product_ax [2];
-  logic signed [31:0] product_by [2];
+  logic signed [32:0] product_sum [2];
   logic signed [17:0] product_zc [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       product_valid <= 1'b0;
     else if (!stall)
-      product_valid <= select_valid;
+      product_valid <= part_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && select_valid) begin
-      product_word  <= select_word;
-      product_point <= select_point;
+    if (!stall && part_valid) begin
+      product_word  <= part_word;
+      product_point <= part_point;
       for (int i = 0; i < 2; i++) begin
-        product_ax[i] <= select_plane[i].a * $signed(select_point[i][15:0]);
-        product_by[i] <= select_plane[i].b * $signed(select_point[i][31:16]);
-        product_zc[i] <= 18'($signed(select_point[i][47:32])) - 18'(select_plane[i].c);
+        product_sum[i] <= 33'(part_ax_low[i]) + (33'(part_ax_high[i]) <<< 8)
+                          + 33'(part_by_low[i]) + (33'(part_by_high[i]) <<< 8);
+        product_zc[i]  <= part_zc[i];
       end
     end
   end
@@ -237,12 +280,9 @@ module pcs_run_former
   logic [1:0][63:0]   height_point;
   logic signed [19:0] height_value [2];
   logic               height_close;
-  logic signed [32:0] plane_sum [2];
   logic [16:0]        range_gap;
 
   always_comb begin
-    for (int i = 0; i < 2; i++)
-      plane_sum[i] = 33'(product_ax[i]) + 33'(product_by[i]);
     range_gap = 17'(product_point[0][63:48]) - 17'(product_point[1][63:48]);
     if (range_gap[16])
       range_gap = -range_gap;
@@ -261,7 +301,7 @@ module pcs_run_former
       height_point <= product_point;
       height_close <= range_gap <= 17'(merge_thresh);
       for (int i = 0; i < 2; i++)
-        height_value[i] <= 20'(product_zc[i]) - 20'(plane_sum[i] >>> 14);
+        height_value[i] <= 20'(product_zc[i]) - 20'(product_sum[i] >>> 14);
     end
   end
 
@@ -372,18 +412,24 @@ module pcs_run_former
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]        ring_read_data; // bits 31:25 of each half are spare
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [24:0]        ring_entry;
-  logic [16:0]        state_gap;
+  logic [7:0]         ring_label;
+  logic [1:0][16:0]   state_gap;
+  logic [1:0]         state_match;
   logic [16:0]        below_gap;
   logic [15:0]        below_range;
   logic               below_selected;
 
-  assign ring_entry = state_word[0] ? ring_read_data[56:32] : ring_read_data[24:0];
+  assign ring_label = state_word[0] ? ring_read_data[55:48] : ring_read_data[23:16];
 
+  // Both rings of the read word are compared, and the ring is chosen after
+  // the compare, to keep the word select off the run break path.
   always_comb begin
-    state_gap = 17'(state_range) - 17'(ring_entry[15:0]);
-    if (state_gap[16])
-      state_gap = -state_gap;
+    for (int half = 0; half < 2; half++) begin
+      state_gap[half] = 17'(state_range) - 17'(ring_read_data[32*half +: 16]);
+      if (state_gap[half][16])
+        state_gap[half] = -state_gap[half];
+      state_match[half] = ring_read_data[32*half+24] && state_gap[half] <= 17'(run_break);
+    end
     below_gap = 17'(state_range) - 17'(below_range);
     if (below_gap[16])
       below_gap = -below_gap;
@@ -471,8 +517,8 @@ module pcs_run_former
       decide_ground      <= state_ground;
       decide_unclustered <= state_unclustered;
       decide_box         <= state_box;
-      decide_match       <= ring_entry[24] && state_gap <= 17'(run_break);
-      decide_state_label <= ring_entry[23:16];
+      decide_match       <= state_match[state_word[0]];
+      decide_state_label <= ring_label;
       decide_below       <= state_word[6:0] != 7'd0 && below_selected && below_gap <= 17'(merge_thresh);
       below_range        <= state_range;
       below_selected     <= state_selected;
