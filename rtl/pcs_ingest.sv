@@ -442,7 +442,7 @@ module pcs_ingest
     else
       lookup_band = 2'd3;
 
-  // Elevation products
+  // Elevation entries
   op_t                elev_op;
   logic [15:0]        elev_range;
   logic [1:0]         elev_band;
@@ -453,14 +453,6 @@ module pcs_ingest
   logic signed [15:0] elev_azim_cos;
   logic signed [15:0] elev_azim_sin;
   logic signed [16:0] elev_r;
-
-  // Products are exact in 32 bits, and >>> 15 drops their low bits
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] rxy_product;
-  logic signed [31:0] rz_product;
-  logic signed [31:0] u_product;
-  logic signed [31:0] v_product;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -479,11 +471,55 @@ module pcs_ingest
     elev_azim_sin <= azim_entry[31:16];
   end
 
-  assign elev_r      = {1'b0, elev_range};
-  assign rxy_product = elev_r * elev_cos;
-  assign rz_product  = elev_r * elev_sin;
+  assign elev_r = {1'b0, elev_range};
 
-  // Azimuth products and z offset
+  // Elevation partial products
+  op_t                tilt_op;
+  logic [15:0]        tilt_range;
+  logic [1:0]         tilt_band;
+  logic [1:0]         tilt_quadrant;
+  logic [2:0]         tilt_sensor;
+  logic signed [15:0] tilt_azim_cos;
+  logic signed [15:0] tilt_azim_sin;
+  logic signed [24:0] tilt_rxy_low;
+  logic signed [23:0] tilt_rxy_high;
+  logic signed [24:0] tilt_rz_low;
+  logic signed [23:0] tilt_rz_high;
+
+  // Products are exact in 32 bits, and >>> 15 drops their low bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [31:0] rxy_product;
+  logic signed [31:0] rz_product;
+  logic signed [31:0] u_product;
+  logic signed [31:0] v_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      tilt_op <= '0;
+    else
+      tilt_op <= elev_op;
+
+  // Each 16 x 16 product is split at the low byte of its table value, as
+  // value[15:8] * 256 plus value[7:0], and the halves are added a stage
+  // later to keep the multipliers well inside the cycle.
+  always_ff @(posedge clk) begin
+    tilt_range    <= elev_range;
+    tilt_band     <= elev_band;
+    tilt_quadrant <= elev_quadrant;
+    tilt_sensor   <= elev_sensor;
+    tilt_azim_cos <= elev_azim_cos;
+    tilt_azim_sin <= elev_azim_sin;
+    tilt_rxy_low  <= elev_r * $signed({1'b0, elev_cos[7:0]});
+    tilt_rxy_high <= elev_r * $signed(elev_cos[15:8]);
+    tilt_rz_low   <= elev_r * $signed({1'b0, elev_sin[7:0]});
+    tilt_rz_high  <= elev_r * $signed(elev_sin[15:8]);
+  end
+
+  assign rxy_product = 32'(tilt_rxy_low) + (32'(tilt_rxy_high) <<< 8);
+  assign rz_product  = 32'(tilt_rz_low) + (32'(tilt_rz_high) <<< 8);
+
+  // Shifted elevation products and z offset
   op_t                azim_op;
   logic [15:0]        azim_range;
   logic [1:0]         azim_band;
@@ -499,23 +535,53 @@ module pcs_ingest
     if (!rst_n)
       azim_op <= '0;
     else
-      azim_op <= elev_op;
+      azim_op <= tilt_op;
 
   // rxy and rz lie within +-65,535, so bits [31:15] hold the shifted products
   always_ff @(posedge clk) begin
-    azim_range    <= elev_range;
-    azim_band     <= elev_band;
-    azim_quadrant <= elev_quadrant;
-    azim_sensor   <= elev_sensor;
-    azim_cos      <= elev_azim_cos;
-    azim_sin      <= elev_azim_sin;
+    azim_range    <= tilt_range;
+    azim_band     <= tilt_band;
+    azim_quadrant <= tilt_quadrant;
+    azim_sensor   <= tilt_sensor;
+    azim_cos      <= tilt_azim_cos;
+    azim_sin      <= tilt_azim_sin;
     azim_rxy      <= rxy_product[31:15];
     azim_rz       <= rz_product[31:15];
   end
 
-  assign u_product = azim_rxy * azim_cos;
-  assign v_product = azim_rxy * azim_sin;
-  assign azim_z    = 18'(azim_rz) + 18'(signed'(fill_cfg.mount_height[azim_sensor]));
+  assign azim_z = 18'(azim_rz) + 18'(signed'(fill_cfg.mount_height[azim_sensor]));
+
+  // Azimuth partial products. These split rxy rather than the table value,
+  // so each bit of rxy feeds two multipliers instead of four.
+  op_t                turn_op;
+  logic [15:0]        turn_range;
+  logic [1:0]         turn_band;
+  logic [1:0]         turn_quadrant;
+  logic signed [17:0] turn_z;
+  logic signed [23:0] turn_u_low;
+  logic signed [24:0] turn_u_high;
+  logic signed [23:0] turn_v_low;
+  logic signed [24:0] turn_v_high;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      turn_op <= '0;
+    else
+      turn_op <= azim_op;
+
+  always_ff @(posedge clk) begin
+    turn_range    <= azim_range;
+    turn_band     <= azim_band;
+    turn_quadrant <= azim_quadrant;
+    turn_z        <= azim_z;
+    turn_u_low    <= azim_cos * $signed({1'b0, azim_rxy[7:0]});
+    turn_u_high   <= azim_cos * $signed(azim_rxy[16:8]);
+    turn_v_low    <= azim_sin * $signed({1'b0, azim_rxy[7:0]});
+    turn_v_high   <= azim_sin * $signed(azim_rxy[16:8]);
+  end
+
+  assign u_product = 32'(turn_u_low) + (32'(turn_u_high) <<< 8);
+  assign v_product = 32'(turn_v_low) + (32'(turn_v_high) <<< 8);
 
   // Quadrant rotation and saturation
   op_t                rotate_op;
@@ -532,15 +598,15 @@ module pcs_ingest
     if (!rst_n)
       rotate_op <= '0;
     else
-      rotate_op <= azim_op;
+      rotate_op <= turn_op;
 
   always_ff @(posedge clk) begin
-    rotate_range    <= azim_range;
-    rotate_band     <= azim_band;
-    rotate_quadrant <= azim_quadrant;
+    rotate_range    <= turn_range;
+    rotate_band     <= turn_band;
+    rotate_quadrant <= turn_quadrant;
     rotate_u        <= u_product[31:15];
     rotate_v        <= v_product[31:15];
-    rotate_z        <= azim_z;
+    rotate_z        <= turn_z;
   end
 
   always_comb
@@ -607,7 +673,53 @@ module pcs_ingest
       buf_wdata             <= {product_point, product_op.keep_low ? held_point : 64'd0};
     end
 
-  // Seed sums
+  // Seed partial products, each split at the low byte of one factor. x z is
+  // split on x, so that x and y each feed six multipliers.
+  logic               square_add;
+  logic               square_last;
+  logic [1:0]         square_band;
+  logic signed [15:0] square_x;
+  logic signed [15:0] square_y;
+  logic signed [15:0] square_z;
+  logic signed [23:0] square_xx_low;
+  logic signed [23:0] square_xx_high;
+  logic signed [23:0] square_xy_low;
+  logic signed [23:0] square_xy_high;
+  logic signed [23:0] square_yy_low;
+  logic signed [23:0] square_yy_high;
+  logic signed [23:0] square_xz_low;
+  logic signed [23:0] square_xz_high;
+  logic signed [23:0] square_yz_low;
+  logic signed [23:0] square_yz_high;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      square_add  <= 1'b0;
+      square_last <= 1'b0;
+    end else begin
+      square_add  <= product_seed;
+      square_last <= product_op.last;
+    end
+
+  always_ff @(posedge clk)
+    if (product_seed) begin
+      square_band    <= product_band;
+      square_x       <= product_x;
+      square_y       <= product_y;
+      square_z       <= product_z;
+      square_xx_low  <= product_x * $signed({1'b0, product_x[7:0]});
+      square_xx_high <= product_x * $signed(product_x[15:8]);
+      square_xy_low  <= product_x * $signed({1'b0, product_y[7:0]});
+      square_xy_high <= product_x * $signed(product_y[15:8]);
+      square_yy_low  <= product_y * $signed({1'b0, product_y[7:0]});
+      square_yy_high <= product_y * $signed(product_y[15:8]);
+      square_xz_low  <= product_z * $signed({1'b0, product_x[7:0]});
+      square_xz_high <= product_z * $signed(product_x[15:8]);
+      square_yz_low  <= product_y * $signed({1'b0, product_z[7:0]});
+      square_yz_high <= product_y * $signed(product_z[15:8]);
+    end
+
+  // Seed products
   logic               accum_add;
   logic               accum_last;
   logic [1:0]         accum_band;
@@ -628,22 +740,22 @@ module pcs_ingest
       accum_last  <= 1'b0;
       close_valid <= 1'b0;
     end else begin
-      accum_add   <= product_seed;
-      accum_last  <= product_op.last;
+      accum_add   <= square_add;
+      accum_last  <= square_last;
       close_valid <= accum_last;
     end
 
   always_ff @(posedge clk)
-    if (product_seed) begin
-      accum_band <= product_band;
-      accum_x    <= product_x;
-      accum_y    <= product_y;
-      accum_z    <= product_z;
-      accum_xx   <= product_x * product_x;
-      accum_xy   <= product_x * product_y;
-      accum_yy   <= product_y * product_y;
-      accum_xz   <= product_x * product_z;
-      accum_yz   <= product_y * product_z;
+    if (square_add) begin
+      accum_band <= square_band;
+      accum_x    <= square_x;
+      accum_y    <= square_y;
+      accum_z    <= square_z;
+      accum_xx   <= 32'(square_xx_low) + (32'(square_xx_high) <<< 8);
+      accum_xy   <= 32'(square_xy_low) + (32'(square_xy_high) <<< 8);
+      accum_yy   <= 32'(square_yy_low) + (32'(square_yy_high) <<< 8);
+      accum_xz   <= 32'(square_xz_low) + (32'(square_xz_high) <<< 8);
+      accum_yz   <= 32'(square_yz_low) + (32'(square_yz_high) <<< 8);
     end
 
   // Shared adders for the four bands
