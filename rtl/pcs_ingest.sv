@@ -71,6 +71,13 @@ module pcs_ingest
     logic [9:0] word;
   } op_t;
 
+  // Assertions wait for the first reset, because the flops power up random.
+  // Only an assertion's action writes checks_on, so it leaves no logic.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    assert (rst_n !== 1'b0) else checks_on <= 1'b1;
+
   // ==========================================================================
   // Input buffer
   // ==========================================================================
@@ -97,7 +104,7 @@ module pcs_ingest
     else
       count <= count_next;
 
-  a_buffer_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_buffer_bound: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     count != 2'd3 && !(accept && count == 2'd2));
 
   always_ff @(posedge clk) begin
@@ -338,7 +345,7 @@ module pcs_ingest
 
   assign open = state != IDLE || head_valid;
 
-  a_write_in_sector: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_in_sector: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !buf_we || state != IDLE);
 
   // Plane, threshold and enable fields belong to the fit and label passes

@@ -242,8 +242,13 @@ module pcs_sector_buf
   // Bank exclusion
   // ==========================================================================
 
+  // The checks wait for the first reset, because the flops power up random.
+  // Only an assertion's action writes checks_on, so it leaves no logic.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    assert (rst_n !== 1'b0) else checks_on <= 1'b1;
+    if (checks_on && rst_n) begin
       assert (!(wr_en && reading) || wr_bank != fit_bank);
       assert (!(lbl_rd_en && reading) || lbl_rd_bank != fit_bank);
       assert (!(wr_en && lbl_rd_en) || wr_bank != lbl_rd_bank);

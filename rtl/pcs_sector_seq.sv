@@ -425,8 +425,13 @@ module pcs_sector_seq
   // Protocol checks
   // ==========================================================================
 
+  // The checks wait for the first reset, because the flops power up random.
+  // Only an assertion's action writes checks_on, so it leaves no logic.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    assert (rst_n !== 1'b0) else checks_on <= 1'b1;
+    if (checks_on && rst_n) begin
       assert (!(close_valid && !close_now));
       assert (!(close_now && any_full));
       assert (!(lbl_release && label_count == 2'd0));
