@@ -343,6 +343,18 @@ def chain_frame():
     return range_frame(ranges)
 
 
+def ladder_frame():
+    # Two chain scenes stacked in one sector: rings 0 to 127 open labels 1 to
+    # 128 in column 0, rings 0 to 125 open labels 129 to 254 in column 2, and
+    # the column after each joins its labels ring by ring, so every label
+    # takes part in a union.
+    ranges = [[1000 if ring % 2 == 0 else 1060 for ring in range(128)]]
+    ranges += [[1030] * 128]
+    ranges += [[(3000 if ring % 2 == 0 else 3060) if ring < 126 else 0 for ring in range(128)]]
+    ranges += [[3030 if ring < 126 else 0 for ring in range(128)] for _ in range(5)]
+    return range_frame(ranges)
+
+
 def merge_tree_frame(threshold=50, step=48, group=4):
     # Blocks of one, two and four groups close on their partner block in turn.
     # A group moves at most `step` a column, so every run continues.
@@ -607,6 +619,7 @@ def case_review_scenes():
     body.commit()
     body.sector(6, 300, merge_tree_frame())
     body.sector(0, 301, chain_frame())
+    body.sector(5, 302, ladder_frame())
     body.configure(base_settings())
     body.commit()
 
@@ -826,7 +839,8 @@ CASES_TABLE = [
      "Twelve urban sectors from four sensors back to back, with a dense truck sector and a sector without ground."),
     ("review_scenes", case_review_scenes,
      "Fence and wall, a wall across sectors with and without another sensor between, merge trees of depth three, "
-     "the chain scene, alternating mount heights and a band without points."),
+     "the chain scene, a ladder that joins every label 1 to 254, alternating mount heights and a band "
+     "without points."),
     ("overflow", case_overflow,
      "A cluttered sector past 254 runs, sectors of exactly 254 and 255 runs, and a sector after them."),
     ("malformed", case_malformed,
