@@ -1216,10 +1216,11 @@ module pcs_tb;
     cut_commits();
     cut_status_returns();
 
-    // Sectors after all the cuts
+    // Sectors after all the cuts. The review scenes use every label 1 to 254
+    // in a union, so a label register that kept its power-up value shows.
     u_ahb.cycles(48);
     u_ahb.write(IRQ_STATUS, 32'hF);
-    play_case("short", 0);
+    play_case("review_scenes", 0);
   endtask
 
   // ==========================================================================
