@@ -14,11 +14,16 @@ EQUIV_TOOL  := eqcheck
 # tools/synth.tcl takes its settings from the SYNTH_* variables below.
 SYNTH_EFFORT ?= medium
 
+# Synthesis reads a copy of the RTL, which the equivalence reference reads
+# too, so both rest on the same text while the sources move on.
+SNAPSHOT_FILES = $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
+
 define synth_recipe
 	@mkdir -p $(SYNTH_DIR) $(FLOW_LOGS)
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+	cp --parents $(RTL_FILES) $(SYNTH_DIR)/
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_VTS="$(FLOW_VTS)" \
-	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACROS="$(MACROS)" SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACROS="$(MACROS)" SYNTH_FILES="$(SNAPSHOT_FILES)" \
 	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(FLOW_LOGS)/synth.log
@@ -45,7 +50,7 @@ define eqcheck_recipe
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/$(TOP).ref.v $(RTL_FILES) \
+	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/$(TOP).ref.v $(SNAPSHOT_FILES) \
 	    > $(FLOW_LOGS)/eqcheck_ref.log 2>&1 || { tail -30 $(FLOW_LOGS)/eqcheck_ref.log; exit 1; }
 	tclsh tools/strip_scan_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/net/$(TOP).v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
