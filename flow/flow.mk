@@ -1,0 +1,142 @@
+# ============================================================================
+# flow.mk
+# Synthesis through placement of pcs_top
+# ============================================================================
+
+TOP           := pcs_top
+FLOW_DIR      := build/flow
+FLOW_LOGS     := $(FLOW_DIR)/logs
+FLOW_REPORTS  := $(FLOW_DIR)/reports
+SYNTH_DIR     := $(FLOW_DIR)/synth
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS  := 6
+FLOW_VTS      := R L
+MACROS        := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+FLOW_SDC      := constraints/pcs_func.sdc
+SHIFT_SDC     := constraints/pcs_shift.sdc
+SDC_FILES     := $(wildcard constraints/*.sdc) constraints/pcs_scan_chains.tcl
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz))
+
+include tools/tools.mk
+
+export PLATFORM_DIR FLOW_VTS FLOW_REPORTS
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage runs again only when the content of its inputs or settings changes.
+# Each stamp holds a hash of them and is rewritten only when that hash moves,
+# so make sees a new stamp exactly then. The stage before is an order-only
+# prerequisite of the stamp: it is brought up to date first, and a rerun that
+# leaves its output unchanged stops there.
+define stamp
+	@mkdir -p $(dir $@) $(FLOW_LOGS) $(FLOW_REPORTS)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON   := flow/settings.tcl flow/read_libraries.tcl
+FLOW_SETTINGS := $(FLOW_VTS) $(FLOW_SDC) $(PLATFORM_DIR)
+
+$(FLOW_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(RTL_FILES) $(FLOW_SETTINGS) $(SYNTH_EFFORT) $(MACROS))
+
+$(FLOW_DIR)/floorplan.stamp: FORCE | $(SYNTH_DIR)/$(TOP).v
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/floorplan.tcl flow/pin_order.cfg $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/power_grid.stamp: FORCE | $(FLOW_DIR)/1_floorplan.odb
+	$(call stamp,$(FLOW_DIR)/1_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/scan_swap.stamp: FORCE | $(FLOW_DIR)/2_power_grid.odb
+	$(call stamp,$(FLOW_DIR)/2_power_grid.odb flow/scan_swap.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/global_place.stamp: FORCE | $(FLOW_DIR)/3_scan_swap.odb
+	$(call stamp,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FILES) flow/global_place.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/scan_stitch.stamp: FORCE | $(FLOW_DIR)/4_global_place.odb
+	$(call stamp,$(FLOW_DIR)/4_global_place.odb $(SDC_FILES) flow/scan_stitch.tcl flow/netlist_trace.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/detail_place.stamp: FORCE | $(FLOW_DIR)/5_scan_stitch.odb
+	$(call stamp,$(FLOW_DIR)/5_scan_stitch.odb $(SDC_FILES) flow/detail_place.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/report_timing.stamp: FORCE | $(FLOW_DIR)/6_detail_place.odb
+	$(call stamp,$(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) flow/report_timing.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(SYNTH_DIR)/$(TOP).v: $(FLOW_DIR)/synth.stamp
+	$(synth_recipe)
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@ \
+	    $(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(FLOW_DIR)/2_power_grid.odb: $(FLOW_DIR)/power_grid.stamp
+	FLOW_IN=$(FLOW_DIR)/1_floorplan.odb FLOW_OUT=$@ \
+	    $(call layout_stage,flow/power_grid.tcl,2_power_grid)
+
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/scan_swap.stamp
+	FLOW_IN=$(FLOW_DIR)/2_power_grid.odb FLOW_OUT=$@ \
+	    $(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
+
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.stamp
+	FLOW_IN=$(FLOW_DIR)/3_scan_swap.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@ \
+	    $(call layout_stage,flow/global_place.tcl,4_global_place)
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/scan_stitch.stamp
+	FLOW_IN=$(FLOW_DIR)/4_global_place.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@ \
+	    FLOW_OUT_CHAINS=$(FLOW_REPORTS)/scan_chains.txt \
+	    $(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
+
+$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.stamp
+	FLOW_IN=$(FLOW_DIR)/5_scan_stitch.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new \
+	    FLOW_OUT_DEF=$(FLOW_DIR)/$(TOP)_placed.def FLOW_OUT_NETLIST=$(FLOW_DIR)/$(TOP)_placed.v \
+	    $(call layout_stage,flow/detail_place.tcl,6_detail_place)
+	mv $@.new $@
+
+$(FLOW_REPORTS)/summary.rpt: $(FLOW_DIR)/report_timing.stamp
+	FLOW_IN=$(FLOW_DIR)/6_detail_place.odb FLOW_SDC=$(FLOW_SDC) \
+	    $(call layout_stage,flow/report_timing.tcl,report_timing)
+	@cat $@
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+floorplan: $(FLOW_DIR)/2_power_grid.odb
+
+place: $(FLOW_REPORTS)/summary.rpt
+
+# CI: the flow through global placement, held to its constraints, macros and
+# supplies in both modes.
+ci-flow: $(FLOW_DIR)/4_global_place.odb
+	FLOW_IN=$< FLOW_SDC=$(FLOW_SDC) $(call layout_stage,flow/ci_checks.tcl,ci_func)
+	@grep -E '^(ci:|CI )' $(FLOW_LOGS)/ci_func.log
+	FLOW_IN=$< FLOW_SDC=$(SHIFT_SDC) $(call layout_stage,flow/ci_checks.tcl,ci_shift)
+	@grep -E '^(ci:|CI )' $(FLOW_LOGS)/ci_shift.log
+
+check-floorplan: $(FLOW_DIR)/6_detail_place.odb
+	FLOW_IN=$< $(call layout_stage,flow/check_floorplan.tcl,check_floorplan)
+	@grep -v -E '^(read|wrote|generated-by|\[INFO)' $(FLOW_LOGS)/check_floorplan.log
+
+EQUIV_NETLIST ?= $(FLOW_DIR)/$(TOP)_placed.v
+
+eqcheck: $(FLOW_DIR)/6_detail_place.odb
+	$(eqcheck_recipe)
+
+signoff-early: $(FLOW_DIR)/6_detail_place.odb
+	signoff run signoff/pcs.toml --early $(FLOW_DIR)/$(TOP)_placed.def
+
+FORCE:
+
+.PHONY: synth floorplan place ci-flow check-floorplan eqcheck signoff-early FORCE
+.DELETE_ON_ERROR:
