@@ -819,6 +819,9 @@ def case_degenerate():
     body.commit()
     scene = Scene(5, Ground([0.0, 0.0, 0.0, 0.0])).add(car(700, range(2, 8)), pedestrian(1600))
     body.sector(5, 201, render(scene, rng(4)))
+
+    # A sector without any return, so no label and no record
+    body.sector(6, 40, Frame())
     return settings, body
 
 
@@ -849,7 +852,7 @@ CASES_TABLE = [
     ("config", case_config,
      "Commits while a sector fills, fits and is labelled, and writes that wait for a later commit."),
     ("degenerate", case_degenerate,
-     "Bands of 0 to 3 points, points on a line and fits without seed points."),
+     "Bands of 0 to 3 points, points on a line, fits without seed points and a sector without any return."),
     ("bp", case_bp, "Four urban sectors for backpressure on both output streams."),
     ("short", case_short, "Three urban sectors for the reset tests."),
 ]
