@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] netlist_trace.tcl]
 source $scan_chain_file
+set_thread_count $thread_count
 
 set design $::env(FLOW_IN)
 if {[file extension $design] eq ".def"} {

@@ -87,8 +87,10 @@ $(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/scan_swap.stamp
 	    $(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.stamp
-	FLOW_IN=$(FLOW_DIR)/3_scan_swap.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@ \
+	FLOW_IN=$(FLOW_DIR)/3_scan_swap.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new \
+	    FLOW_OUT_DEF=$(FLOW_DIR)/$(TOP)_global.def \
 	    $(call layout_stage,flow/global_place.tcl,4_global_place)
+	mv $@.new $@
 
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/scan_stitch.stamp
 	FLOW_IN=$(FLOW_DIR)/4_global_place.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@ \
@@ -136,7 +138,11 @@ eqcheck: $(FLOW_DIR)/6_detail_place.odb
 signoff-early: $(FLOW_DIR)/6_detail_place.odb
 	signoff run signoff/pcs.toml --early $(FLOW_DIR)/$(TOP)_placed.def
 
+# CI's early sign-off, on the DEF that ci-flow placed.
+ci-early: $(FLOW_DIR)/4_global_place.odb
+	signoff run signoff/pcs.toml --early $(FLOW_DIR)/$(TOP)_global.def
+
 FORCE:
 
-.PHONY: synth floorplan place ci-flow check-floorplan eqcheck signoff-early FORCE
+.PHONY: synth floorplan place ci-flow ci-early check-floorplan eqcheck signoff-early FORCE
 .DELETE_ON_ERROR:

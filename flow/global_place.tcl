@@ -34,3 +34,4 @@ report_wns
 report_tns
 
 write_db $::env(FLOW_OUT)
+write_def $::env(FLOW_OUT_DEF)
