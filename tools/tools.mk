@@ -11,8 +11,9 @@ EQUIV_TOOL  := eqcheck
 # Synthesis
 # ============================================================================
 
-# tools/synth.tcl takes its settings from the SYNTH_* variables below.
-SYNTH_EFFORT ?= medium
+# tools/synth.tcl takes its settings from the SYNTH_* variables below. High
+# effort gave 3 % fewer cells than medium for the same placed slack.
+SYNTH_EFFORT ?= high
 
 # Synthesis reads a copy of the RTL, which the equivalence reference reads
 # too, so both rest on the same text while the sources move on.
