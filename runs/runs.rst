@@ -11,4 +11,6 @@ Run                    Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow
 =====================  ================  ========  ========  =========  ========  =====  ======================
 First full placement   placed, stitched  -89.4     -1,156    35.6       --        --     58,055 core, 32,421
                                                                                          cells and macros
+Synthesis at high      placed, stitched  -39.8     -568      34.7       --        --     57,594 core, 32,144
+effort                                                                                   cells and macros
 =====================  ================  ========  ========  =========  ========  =====  ======================
