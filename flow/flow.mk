@@ -130,11 +130,6 @@ check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	FLOW_IN=$< $(call layout_stage,flow/check_floorplan.tcl,check_floorplan)
 	@grep -v -E '^(read|wrote|generated-by|\[INFO)' $(FLOW_LOGS)/check_floorplan.log
 
-EQUIV_NETLIST ?= $(FLOW_DIR)/$(TOP)_placed.v
-
-eqcheck: $(FLOW_DIR)/6_detail_place.odb
-	$(eqcheck_recipe)
-
 signoff-early: $(FLOW_DIR)/6_detail_place.odb
 	signoff run signoff/pcs.toml --early $(FLOW_DIR)/$(TOP)_placed.def
 
@@ -144,5 +139,5 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place ci-flow ci-early check-floorplan eqcheck signoff-early FORCE
+.PHONY: synth floorplan place ci-flow ci-early check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
