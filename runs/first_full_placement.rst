@@ -31,8 +31,8 @@ Equivalence, placed to RTL      equivalent, 24 s
 ==============================  ==========================================
 
 The worst setup paths lie in the run former's products, in the ingest
-rotation and on the ring-state read into the run break, which the plan wants
-at 100 ps of slack or more for the late change::
+rotation and on the ring-state read into the run break, which must keep
+100 ps of slack for the late change::
 
     -89.43  u_run_former.select_point[86]  ->  u_run_former.part_by_low[1][23]
     -75.23  u_ingest.azim_cos[11]          ->  u_ingest.turn_u_low[22]

@@ -37,7 +37,7 @@ products and the ingest rotation::
     -22.88  u_ingest.turn_u_low[8]         ->  u_ingest.rotate_u[16]
 
 The ring-state read into the run break (u_run_former.decide_match) has 7.7 ps
-of setup slack, short of the 100 ps that the plan keeps for the late change.
+of setup slack, short of the 100 ps kept for the late change.
 
 3. Not checked
 ==============
