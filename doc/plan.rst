@@ -346,3 +346,69 @@ reset.
 Scan is full scan with 16 chains, each in one clock domain and balanced. ICG
 cells gate the clocks of each fit lane, the solver and the merger, with their
 test enable on scan_en.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+Utilization is the area of the scan-inserted standard cells and taps plus the
+macros, over the core, and is 56% at placement. The macros take 16,034 um²
+(eleven 16.72 x 84 um RAMs, one 8.36 x 42 um RAM and one 8.36 x 28 um register
+file). The first full-size synthesis gave about 15,300 um² of cells after the
+scan swap, and placement adds about 4% in port buffers, the scan-enable tree
+and repair, so the core is sized for about 15,900 um² of cells and taps. That
+gives a core of 57,000 um², 293.8 x 196.0 um at 3:2 with the long side east to
+west, and a die 2.16 um larger on each side. Placement measures 55.8%.
+
+8.2 Macro row
+-------------
+
+The eleven 84 um tall macros cannot stack in a 196 um core, so they form one
+row along the south edge, which has no pins, in data-flow order from west to
+east.
+
+.. code-block:: none
+
+   ELEV (MY) tch AZIM (R0) | A0 (MY) ch0 B0 (R0) | A1 (MY) ch1 B1 (R0) |
+   A2 (MY) ch2 B2 (R0) | A3 (MY) ch3 B3 (R0) | DESC (MY) och
+
+A macro's pins are on one edge, so each pair faces one channel with its pins,
+and backs without pins abut. The row holds 183.9 um of macros, which leaves
+109.9 um for six channels of 18.3 um. The channels hold the read registers and
+multiplexers of their macros. The equivalence table and the ring state sit in
+the east of the logic band, above the row, beside the run former and merger.
+The logic band above the row is 112 um tall.
+
+8.3 Pins
+--------
+
+The points enter on the west edge (50 pins), both output streams leave on the
+east edge (198 pins), and the AHB port, scan, clocks and resets are on the
+north edge (125 pins). The south edge has no pin. The pin order is
+flow/pin_order.cfg, which the floorplan reads.
+
+8.4 Power grid
+--------------
+
+M1 and M2 carry the rails. M5 straps (0.12 um every 5.4 um) and M6 straps
+(0.288 um every 5.4 um) form the core grid, and M5 straps every 2.16 um over
+each macro pick up its M4 supply stripes. M7 straps (0.544 um every 10.8 um)
+are the block's supply pins, so the chip grid feeds the block where its M8
+straps cross them, taken as every 24 um for each net. M8 and M9 belong to the
+chip and are not used.
+
+The static drop must stay within 3% of the supply on each rail. The macros
+draw 3 mW each for the eleven 256x128 RAMs and 1 mW each for the other two,
+35 mW together. The logic's share follows from the workload's activity at
+sign-off. The block is flat, so its own grid takes the whole 3%.
+
+9. Size
+=======
+
+The first full-size synthesis gave 98,244 cells with 17,653 registers at
+NUM_LANES = 2, the smallest number of lanes allowed, against the plan's
+estimate of about 50,000. The count of each unit is in the run records (runs/
+sizing). Most of the difference is in registers with enables, which need a
+multiplexer each in ASAP7, and in the exact sums of the lanes and ingest.
