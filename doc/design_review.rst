@@ -92,4 +92,4 @@ The rank bound of S2 limits one find to eight reads, so one union costs at most
 18 equivalence-table cycles. A constructed sector with a union on every ring
 of columns 1 to 7 (889 unions) could in principle take 16,002 cycles, above the
 chip's need of 10,376 cycles a sector. The scenes that were run stay far below
-it. The bound is listed as an open item in the plan's section 6.
+it. The bound is listed as an open item in section 6 of the plan.

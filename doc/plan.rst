@@ -318,6 +318,15 @@ the chip's need of 1,297 cycles a column. Unions add to the label pass: each
 find takes one table read a link, at most eight, and the run former waits
 when four unions are pending.
 
+The ranks bound one union to at most 18 equivalence-table cycles (two finds of
+up to eight reads, and two writes). A sector can raise at most one union a
+ring in columns 1 to 7, 889 unions, so a constructed sector could in
+principle need 16,002 cycles of unions, above the chip's 10,376 cycles a
+sector. No such sector has been built. The chain scene, 889 unions into one
+cluster, took 1,927 cycles for its label pass, and the union ladder, which
+joins all 254 labels, stays within the budget too. The worst case remains an
+open item.
+
 7. Clocks, resets and modes
 ===========================
 
@@ -347,10 +356,28 @@ Scan is full scan with 16 chains, each in one clock domain and balanced. ICG
 cells gate the clocks of each fit lane, the solver and the merger, with their
 test enable on scan_en.
 
-8. Floorplan
+8. Late change
+==============
+
+The late revision makes the run break range-scaled. With R the range of the
+selected point, the continuation test of section 5.2 becomes
+``|R - state[r].range| <= T0 + (R >> k)``, where k is a 4-bit field. The
+base revision keeps the fixed threshold.
+
+k has a register of its own, RUN_SCALE, which the base reserves (it reads zero
+and ignores writes). A driver that writes RUN_BREAK therefore never changes k.
+In the late revision RUN_SCALE[3:0] resets to 15, which gives the base rule
+for every range below 327.68 m. k is part of the configuration that each bank
+copies when its sector opens, like T0, so a commit during a label pass never
+mixes the T0 of one configuration with the k of another. The threshold is
+computed from R before the ring state is read, so the change does not lengthen
+the run-break path, which keeps at least 100 ps of setup slack at SS in the
+base for it.
+
+9. Floorplan
 ============
 
-8.1 Outline
+9.1 Outline
 -----------
 
 Utilization is the area of the scan-inserted standard cells and taps plus the
@@ -362,7 +389,7 @@ and repair, so the core is sized for about 15,900 um² of cells and taps. That
 gives a core of 57,000 um², 293.8 x 196.0 um at 3:2 with the long side east to
 west, and a die 2.16 um larger on each side. Placement measures 55.8%.
 
-8.2 Macro row
+9.2 Macro row
 -------------
 
 The eleven 84 um tall macros cannot stack in a 196 um core, so they form one
@@ -381,7 +408,7 @@ multiplexers of their macros. The equivalence table and the ring state sit in
 the east of the logic band, above the row, beside the run former and merger.
 The logic band above the row is 112 um tall.
 
-8.3 Pins
+9.3 Pins
 --------
 
 The points enter on the west edge (50 pins), both output streams leave on the
@@ -389,7 +416,7 @@ east edge (198 pins), and the AHB port, scan, clocks and resets are on the
 north edge (125 pins). The south edge has no pin. The pin order is
 flow/pin_order.cfg, which the floorplan reads.
 
-8.4 Power grid
+9.4 Power grid
 --------------
 
 M1 and M2 carry the rails. M5 straps (0.12 um every 5.4 um) and M6 straps
@@ -404,8 +431,8 @@ draw 3 mW each for the eleven 256x128 RAMs and 1 mW each for the other two,
 35 mW together. The logic's share follows from the workload's activity at
 sign-off. The block is flat, so its own grid takes the whole 3%.
 
-9. Size
-=======
+10. Size
+========
 
 The first full-size synthesis gave 98,244 cells with 17,653 registers at
 NUM_LANES = 2, the smallest number of lanes allowed, against the plan's
