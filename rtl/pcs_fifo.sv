@@ -18,13 +18,21 @@ module pcs_fifo #(
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int INDEX_SPAN = 2 ** INDEX_BITS;
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(DEPTH - 1);
 
   logic [WIDTH-1:0]      slots [DEPTH];
+  logic [WIDTH-1:0]      read_view [INDEX_SPAN];
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
 
-  assign head      = slots[read_index];
+  // Indices past the last slot never occur, but they read the last slot, so
+  // the read multiplexer has no undefined input at any depth.
+  for (genvar index = 0; index < INDEX_SPAN; index++) begin : g_read_view
+    assign read_view[index] = slots[index < DEPTH ? index : DEPTH - 1];
+  end
+
+  assign head      = read_view[read_index];
   assign not_empty = count != '0;
 
   // Storage
