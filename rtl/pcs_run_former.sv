@@ -413,7 +413,11 @@ module pcs_run_former
   logic [63:0]        ring_read_data; // bits 31:25 of each half are spare
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]         ring_label;
-  logic [1:0][16:0]   state_gap;
+  logic [16:0]        break_threshold;
+  logic [17:0]        break_low;
+  logic [17:0]        break_high;
+  logic [15:0]        state_low;
+  logic [15:0]        state_high;
   logic [1:0]         state_match;
   logic [16:0]        below_gap;
   logic [15:0]        below_range;
@@ -421,15 +425,20 @@ module pcs_run_former
 
   assign ring_label = state_word[0] ? ring_read_data[55:48] : ring_read_data[23:16];
 
+  // The window R - T to R + T is registered a stage ahead of the ring-state
+  // read, so the read data meets only two comparators before decide_match.
+  // The threshold may use only the point's own range and the bank's settings.
+  assign break_threshold = 17'(run_break);
+  assign break_low       = 18'(class_range) - 18'(break_threshold);
+  assign break_high      = 18'(class_range) + 18'(break_threshold);
+
   // Both rings of the read word are compared, and the ring is chosen after
   // the compare, to keep the word select off the run break path.
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      state_gap[half] = 17'(state_range) - 17'(ring_read_data[32*half +: 16]);
-      if (state_gap[half][16])
-        state_gap[half] = -state_gap[half];
-      state_match[half] = ring_read_data[32*half+24] && state_gap[half] <= 17'(run_break);
-    end
+    for (int half = 0; half < 2; half++)
+      state_match[half] = ring_read_data[32*half+24]
+                          && ring_read_data[32*half +: 16] >= state_low
+                          && ring_read_data[32*half +: 16] <= state_high;
     below_gap = 17'(state_range) - 17'(below_range);
     if (below_gap[16])
       below_gap = -below_gap;
@@ -450,6 +459,8 @@ module pcs_run_former
       state_use         <= class_use;
       state_selected    <= class_selected;
       state_range       <= class_range;
+      state_low         <= break_low[17:16] != 2'd0 ? 16'd0 : break_low[15:0];
+      state_high        <= break_high[17:16] != 2'd0 ? 16'hFFFF : break_high[15:0];
       state_points      <= class_points;
       state_ground      <= class_ground;
       state_unclustered <= class_unclustered;
