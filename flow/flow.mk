@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis through placement of pcs_top
+# Synthesis through the clock tree of pcs_top
 # ============================================================================
 
 TOP           := pcs_top
@@ -41,6 +41,7 @@ define stamp
 endef
 
 FLOW_COMMON   := flow/settings.tcl flow/read_libraries.tcl
+ROUTE_COMMON  := flow/settings.tcl flow/read_corners.tcl flow/netlist_trace.tcl
 FLOW_SETTINGS := $(FLOW_VTS) $(FLOW_SDC) $(PLATFORM_DIR)
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -66,6 +67,12 @@ $(FLOW_DIR)/detail_place.stamp: FORCE | $(FLOW_DIR)/5_scan_stitch.odb
 
 $(FLOW_DIR)/report_timing.stamp: FORCE | $(FLOW_DIR)/6_detail_place.odb
 	$(call stamp,$(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) flow/report_timing.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/place_repair.stamp: FORCE | $(FLOW_DIR)/6_detail_place.odb
+	$(call stamp,$(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) flow/place_repair.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/cts.stamp: FORCE | $(FLOW_DIR)/7_place_repair.odb
+	$(call stamp,$(FLOW_DIR)/7_place_repair.odb $(SDC_FILES) flow/clock_tree.tcl $(ROUTE_COMMON),$(FLOW_SETTINGS))
 
 # ============================================================================
 # Stages
@@ -103,6 +110,16 @@ $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/detail_place.stamp
 	    $(call layout_stage,flow/detail_place.tcl,6_detail_place)
 	mv $@.new $@
 
+$(FLOW_DIR)/7_place_repair.odb: $(FLOW_DIR)/place_repair.stamp
+	FLOW_IN=$(FLOW_DIR)/6_detail_place.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new \
+	    $(call layout_stage,flow/place_repair.tcl,7_place_repair)
+	mv $@.new $@
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/cts.stamp
+	FLOW_IN=$(FLOW_DIR)/7_place_repair.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new \
+	    $(call layout_stage,flow/clock_tree.tcl,8_cts)
+	mv $@.new $@
+
 $(FLOW_REPORTS)/summary.rpt: $(FLOW_DIR)/report_timing.stamp
 	FLOW_IN=$(FLOW_DIR)/6_detail_place.odb FLOW_SDC=$(FLOW_SDC) \
 	    $(call layout_stage,flow/report_timing.tcl,report_timing)
@@ -117,6 +134,8 @@ synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/2_power_grid.odb
 
 place: $(FLOW_REPORTS)/summary.rpt
+
+cts: $(FLOW_DIR)/8_cts.odb
 
 # CI: the flow through global placement, held to its constraints, macros and
 # supplies in both modes.
@@ -139,5 +158,5 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place ci-flow ci-early check-floorplan signoff-early FORCE
+.PHONY: synth floorplan place cts ci-flow ci-early check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:

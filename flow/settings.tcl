@@ -98,6 +98,47 @@ set port_buffer            BUFx4_ASAP7_75t_R
 set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
 
 # ============================================================================
+# Placement repair
+# ============================================================================
+
+set place_setup_margin     10.0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew         30.0
+
+# Macro clock pins hang from a tree net that brings them ahead of the
+# registers' mean arrival at SS by the window below. Branches within the
+# margin of its edges are hung again after repair.
+set macro_lead_least       40.0
+set macro_lead_most        80.0
+set macro_lead_margin      10.0
+set macro_tap_buffers      {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set macro_branch_buffers   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set mean_sample            200
+
+# Branch trials: the nets within reach, ranked by an estimate of the branch
+# in ps and ps/um, the best few tried, and the price of a ps added to the
+# tree under the tap
+set branch_reach           150.0
+set branch_delay           50.0
+set branch_wire_delay      0.3
+set branch_trials          8
+set branch_load_weight     3.0
+
+# Registers on port paths stay within this share of the period, or this
+# many ps, of their clock's mean arrival.
+set clock_port_share       0.05
+set clock_port_least       30.0
+
+set cts_setup_margin       10.0
+set hold_margin            10.0
+
+# ============================================================================
 # Timing
 # ============================================================================
 
