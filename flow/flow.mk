@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis through the clock tree of pcs_top
+# Synthesis through routing of pcs_top
 # ============================================================================
 
 TOP           := pcs_top
@@ -8,6 +8,7 @@ FLOW_DIR      := build/flow
 FLOW_LOGS     := $(FLOW_DIR)/logs
 FLOW_REPORTS  := $(FLOW_DIR)/reports
 SYNTH_DIR     := $(FLOW_DIR)/synth
+FINAL_DIR     := $(FLOW_DIR)/final
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS  := 6
 FLOW_VTS      := R L
@@ -74,6 +75,16 @@ $(FLOW_DIR)/place_repair.stamp: FORCE | $(FLOW_DIR)/6_detail_place.odb
 $(FLOW_DIR)/cts.stamp: FORCE | $(FLOW_DIR)/7_place_repair.odb
 	$(call stamp,$(FLOW_DIR)/7_place_repair.odb $(SDC_FILES) flow/clock_tree.tcl $(ROUTE_COMMON),$(FLOW_SETTINGS))
 
+$(FLOW_DIR)/global_route.stamp: FORCE | $(FLOW_DIR)/8_cts.odb
+	$(call stamp,$(FLOW_DIR)/8_cts.odb $(SDC_FILES) flow/global_route.tcl $(ROUTE_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/detail_route.stamp: FORCE | $(FLOW_DIR)/9_global_route.odb
+	$(call stamp,$(FLOW_DIR)/9_global_route.odb $(SDC_FILES) flow/detail_route.tcl $(ROUTE_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/finish.stamp: FORCE | $(FLOW_DIR)/10_detail_route.odb
+	$(call stamp,$(FLOW_DIR)/10_detail_route.odb flow/finish.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -120,6 +131,23 @@ $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/cts.stamp
 	    $(call layout_stage,flow/clock_tree.tcl,8_cts)
 	mv $@.new $@
 
+$(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/global_route.stamp
+	FLOW_IN=$(FLOW_DIR)/8_cts.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new FLOW_REPORTS=$(FLOW_REPORTS) \
+	    $(call layout_stage,flow/global_route.tcl,9_global_route)
+	mv $@.new $@
+
+$(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/detail_route.stamp
+	FLOW_IN=$(FLOW_DIR)/9_global_route.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new FLOW_REPORTS=$(FLOW_REPORTS) \
+	    $(call layout_stage,flow/detail_route.tcl,10_detail_route)
+	mv $@.new $@
+
+$(FINAL_DIR)/$(TOP).odb: $(FLOW_DIR)/finish.stamp
+	@mkdir -p $(FINAL_DIR)
+	FLOW_IN=$(FLOW_DIR)/10_detail_route.odb FLOW_OUT=$@.new FLOW_OUT_DEF=$(FINAL_DIR)/$(TOP).def \
+	    FLOW_OUT_NETLIST=$(FINAL_DIR)/$(TOP).v FLOW_OUT_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	    $(call layout_stage,flow/finish.tcl,11_finish)
+	mv $@.new $@
+
 $(FLOW_REPORTS)/summary.rpt: $(FLOW_DIR)/report_timing.stamp
 	FLOW_IN=$(FLOW_DIR)/6_detail_place.odb FLOW_SDC=$(FLOW_SDC) \
 	    $(call layout_stage,flow/report_timing.tcl,report_timing)
@@ -136,6 +164,24 @@ floorplan: $(FLOW_DIR)/2_power_grid.odb
 place: $(FLOW_REPORTS)/summary.rpt
 
 cts: $(FLOW_DIR)/8_cts.odb
+
+route: $(FINAL_DIR)/$(TOP).odb
+
+# Routed timing and clocks, one corner a session as sign-off times them.
+routed-timing: $(FINAL_DIR)/$(TOP).odb
+	for corner in ss ff; do \
+	    FLOW_IN=$< FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_CORNER=$$corner FLOW_REPORTS=$(FLOW_REPORTS) \
+	        $(call layout_stage,flow/report_routed.tcl,routed_$$corner) && \
+	    cat $(FLOW_REPORTS)/routed_$${corner}_summary.rpt || exit 1; \
+	done
+
+clocks: $(FINAL_DIR)/$(TOP).odb
+	for corner in ss ff; do \
+	    FLOW_IN=$< FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_CORNER=$$corner \
+	        $(call layout_run,flow/report_clocks.tcl,clocks_$$corner); status=$$?; \
+	    grep -v -E '^(read|wrote|generated-by|\[)' $(FLOW_LOGS)/clocks_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 
 # CI: the flow through global placement, held to its constraints, macros and
 # supplies in both modes.
@@ -158,5 +204,5 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place cts ci-flow ci-early check-floorplan signoff-early FORCE
+.PHONY: synth floorplan place cts route routed-timing clocks ci-flow ci-early check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:

@@ -139,6 +139,23 @@ set cts_setup_margin       10.0
 set hold_margin            10.0
 
 # ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each layer's tracks that global routing leaves to the router.
+# M5 to M7 carry no cell pins, so they keep less in hand.
+set route_layer_adjustments {M2-M4 0.25 M5-M7 0.15}
+set route_setup_margin     5.0
+set route_bottom_layer     M2
+set route_top_layer        M7
+set route_iterations       64
+set route_seed             1
+
+# Plain fillers, the widest first, in both flavours, because a gap's filler
+# must match the implant of the cells beside it.
+set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ============================================================================
 # Timing
 # ============================================================================
 

@@ -1,0 +1,59 @@
+# ============================================================================
+# global_route.tcl
+# Global routing, antenna check and repair on routes
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_db $::env(FLOW_IN)
+source [file join [file dirname [info script]] read_corners.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+foreach {layers share} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
+
+global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's technology LEF states no antenna rules and the library has no
+# diode, so the check is run to show it clean and nothing is repaired.
+set antenna_violations [check_antennas]
+puts "antenna violations: $antenna_violations"
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+puts [format "global routes: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts [format "after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_design_area
+
+write_db $::env(FLOW_OUT)
