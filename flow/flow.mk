@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis through routing of pcs_top
+# Synthesis through routing and GDS of pcs_top
 # ============================================================================
 
 TOP           := pcs_top
@@ -84,6 +84,11 @@ $(FLOW_DIR)/detail_route.stamp: FORCE | $(FLOW_DIR)/9_global_route.odb
 $(FLOW_DIR)/finish.stamp: FORCE | $(FLOW_DIR)/10_detail_route.odb
 	$(call stamp,$(FLOW_DIR)/10_detail_route.odb flow/finish.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 
+$(FLOW_DIR)/gds.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
+	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/stream_gds.py,$(PLATFORM_DIR))
+
+$(FLOW_DIR)/picture.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
+	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/save_picture.tcl $(FLOW_COMMON),$(PLATFORM_DIR))
 
 # ============================================================================
 # Stages
@@ -148,6 +153,16 @@ $(FINAL_DIR)/$(TOP).odb: $(FLOW_DIR)/finish.stamp
 	    $(call layout_stage,flow/finish.tcl,11_finish)
 	mv $@.new $@
 
+# KLayout merges the final DEF with the kit's cell layouts.
+$(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.stamp
+	klayout -zz -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	    -r flow/stream_gds.py > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/12_gds.log; exit 1; }
+	@grep '^stream:' $(FLOW_LOGS)/12_gds.log
+
+$(FLOW_DIR)/$(TOP).png: $(FLOW_DIR)/picture.stamp
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FINAL_DIR)/$(TOP).def FLOW_OUT=$@ \
+	    openroad -no_init -exit flow/save_picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
+
 $(FLOW_REPORTS)/summary.rpt: $(FLOW_DIR)/report_timing.stamp
 	FLOW_IN=$(FLOW_DIR)/6_detail_place.odb FLOW_SDC=$(FLOW_SDC) \
 	    $(call layout_stage,flow/report_timing.tcl,report_timing)
@@ -166,6 +181,12 @@ place: $(FLOW_REPORTS)/summary.rpt
 cts: $(FLOW_DIR)/8_cts.odb
 
 route: $(FINAL_DIR)/$(TOP).odb
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+picture: $(FLOW_DIR)/$(TOP).png
+
+final: route gds picture routed-timing clocks
 
 # Routed timing and clocks, one corner a session as sign-off times them.
 routed-timing: $(FINAL_DIR)/$(TOP).odb
@@ -204,5 +225,5 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place cts route routed-timing clocks ci-flow ci-early check-floorplan signoff-early FORCE
+.PHONY: synth floorplan place cts route gds picture final routed-timing clocks ci-flow ci-early check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
