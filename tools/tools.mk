@@ -38,6 +38,10 @@ endef
 # its inputs and outputs named by FLOW_* variables in the environment.
 layout_stage = $(LAYOUT_TOOL) -exit $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(2).log; exit 1; }
 
+# $(call layout_run,script,log): the same, leaving the exit status to the
+# caller, for checks whose log is shown either way.
+layout_run = $(LAYOUT_TOOL) -exit $(1) > $(FLOW_LOGS)/$(2).log 2>&1
+
 # ============================================================================
 # Equivalence
 # ============================================================================
