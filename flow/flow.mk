@@ -11,6 +11,7 @@ SYNTH_DIR     := $(FLOW_DIR)/synth
 FINAL_DIR     := $(FLOW_DIR)/final
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS  := 6
+PICTURE_WIDTH := 800
 FLOW_VTS      := R L
 MACROS        := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 FLOW_SDC      := constraints/pcs_func.sdc
@@ -88,7 +89,7 @@ $(FLOW_DIR)/gds.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
 	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/stream_gds.py,$(PLATFORM_DIR))
 
 $(FLOW_DIR)/picture.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
-	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/save_picture.tcl $(FLOW_COMMON),$(PLATFORM_DIR))
+	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/layout_picture.tcl flow/layout_picture.py,$(PLATFORM_DIR) $(PICTURE_WIDTH))
 
 # ============================================================================
 # Stages
@@ -159,9 +160,11 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.stamp
 	    -r flow/stream_gds.py > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/12_gds.log; exit 1; }
 	@grep '^stream:' $(FLOW_LOGS)/12_gds.log
 
+# OpenROAD draws the final DEF, which laypnr cannot, and Pillow scales it.
 $(FLOW_DIR)/$(TOP).png: $(FLOW_DIR)/picture.stamp
-	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FINAL_DIR)/$(TOP).def FLOW_OUT=$@ \
-	    openroad -no_init -exit flow/save_picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/$(TOP)_full.png \
+	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
+	python3 flow/layout_picture.py $(FLOW_DIR)/$(TOP)_full.png $@ $(PICTURE_WIDTH)
 
 $(FLOW_REPORTS)/summary.rpt: $(FLOW_DIR)/report_timing.stamp
 	FLOW_IN=$(FLOW_DIR)/6_detail_place.odb FLOW_SDC=$(FLOW_SDC) \

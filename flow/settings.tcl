@@ -160,4 +160,3 @@ set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP
 # ============================================================================
 
 set report_path_count      20
-set picture_width          800
