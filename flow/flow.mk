@@ -160,7 +160,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.stamp
 	    -r flow/stream_gds.py > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/12_gds.log; exit 1; }
 	@grep '^stream:' $(FLOW_LOGS)/12_gds.log
 
-# OpenROAD draws the final DEF, which laypnr cannot, and Pillow scales it.
+# OpenROAD draws the final DEF, and Pillow scales the picture down.
 $(FLOW_DIR)/$(TOP).png: $(FLOW_DIR)/picture.stamp
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/$(TOP)_full.png \
 	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
