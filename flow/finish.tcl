@@ -22,10 +22,11 @@ check_placement -verbose
 # Final views
 # ============================================================================
 
-# Both are written before extraction, which drops the router's patches.
+# Both are written before extraction, which drops the router's patches. The
+# netlist leaves out the fillers and taps, which have no function.
 write_db $::env(FLOW_OUT)
 write_def $::env(FLOW_OUT_DEF)
-write_verilog $::env(FLOW_OUT_NETLIST)
+write_verilog -remove_cells [concat $filler_cells $tap_master] $::env(FLOW_OUT_NETLIST)
 
 # ============================================================================
 # Parasitics
