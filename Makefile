@@ -28,4 +28,12 @@ signoff-bench:
 ci:
 	bash .ci/steps.sh
 
-.PHONY: signoff-bench ci
+# Chip grid feed points for the IR-drop check, from the final DEF's M7 straps
+feed-points: $(FINAL_DIR)/$(TOP).def
+	python3 flow/feed_points.py $< signoff/pcs_feeds.toml
+
+# Whole sign-off of the final layout, run outside CI
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: signoff-bench ci feed-points signoff

@@ -3,14 +3,19 @@
 # Sign-off configuration of the segmentation engine
 # ----------------------------------------------------------------------------
 
-include = "signoff/pcs.limits.toml"
+include = ["signoff/pcs.limits.toml", "signoff/pcs_feeds.toml"]
 design  = "design.json"
 patience = 3
 
-[files]
+# A frozen copy of a run can be judged with -D final=FOLDER -D synth=FILE
+[vars]
+final = "build/flow/final"
 synth = "build/flow/synth/pcs_top.v"
-def   = "build/flow/final/pcs_top.def"
-gds   = "build/flow/final/pcs_top.gds"
+
+[files]
+synth = "$synth"
+def   = "$final/pcs_top.def"
+gds   = "$final/pcs_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
