@@ -8,10 +8,10 @@ set_thread_count $thread_count
 
 read_db $::env(FLOW_IN)
 source [file join [file dirname [info script]] read_corners.tcl]
+source [file join [file dirname [info script]] read_modes.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route \

@@ -43,7 +43,7 @@ define stamp
 endef
 
 FLOW_COMMON   := flow/settings.tcl flow/read_libraries.tcl
-ROUTE_COMMON  := flow/settings.tcl flow/read_corners.tcl flow/netlist_trace.tcl
+ROUTE_COMMON  := flow/settings.tcl flow/read_corners.tcl flow/read_modes.tcl flow/netlist_trace.tcl flow/macro_branch.tcl
 FLOW_SETTINGS := $(FLOW_VTS) $(FLOW_SDC) $(PLATFORM_DIR)
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -133,17 +133,17 @@ $(FLOW_DIR)/7_place_repair.odb: $(FLOW_DIR)/place_repair.stamp
 	mv $@.new $@
 
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/cts.stamp
-	FLOW_IN=$(FLOW_DIR)/7_place_repair.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new \
+	FLOW_IN=$(FLOW_DIR)/7_place_repair.odb FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT=$@.new \
 	    $(call layout_stage,flow/clock_tree.tcl,8_cts)
 	mv $@.new $@
 
 $(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/global_route.stamp
-	FLOW_IN=$(FLOW_DIR)/8_cts.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new FLOW_REPORTS=$(FLOW_REPORTS) \
+	FLOW_IN=$(FLOW_DIR)/8_cts.odb FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT=$@.new FLOW_REPORTS=$(FLOW_REPORTS) \
 	    $(call layout_stage,flow/global_route.tcl,9_global_route)
 	mv $@.new $@
 
 $(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/detail_route.stamp
-	FLOW_IN=$(FLOW_DIR)/9_global_route.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@.new FLOW_REPORTS=$(FLOW_REPORTS) \
+	FLOW_IN=$(FLOW_DIR)/9_global_route.odb FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_OUT=$@.new FLOW_REPORTS=$(FLOW_REPORTS) \
 	    $(call layout_stage,flow/detail_route.tcl,10_detail_route)
 	mv $@.new $@
 
@@ -191,13 +191,15 @@ picture: $(FLOW_DIR)/$(TOP).png
 
 final: route gds picture routed-timing clocks
 
-# Routed timing and clocks, one corner a session as sign-off times them.
+# Routed timing and clocks, one mode and corner a session as sign-off times
+# them.
 routed-timing: $(FINAL_DIR)/$(TOP).odb
-	for corner in ss ff; do \
-	    FLOW_IN=$< FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_CORNER=$$corner FLOW_REPORTS=$(FLOW_REPORTS) \
-	        $(call layout_stage,flow/report_routed.tcl,routed_$$corner) && \
-	    cat $(FLOW_REPORTS)/routed_$${corner}_summary.rpt || exit 1; \
-	done
+	for run in func:$(FLOW_SDC) shift:$(SHIFT_SDC); do mode=$${run%%:*}; for corner in ss ff; do \
+	    FLOW_IN=$< FLOW_SDC=$${run#*:} FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_MODE=$$mode \
+	        FLOW_CORNER=$$corner FLOW_REPORTS=$(FLOW_REPORTS) \
+	        $(call layout_stage,flow/report_routed.tcl,routed_$${mode}_$$corner) && \
+	    cat $(FLOW_REPORTS)/routed_$${mode}_$${corner}_summary.rpt || exit 1; \
+	done; done
 
 clocks: $(FINAL_DIR)/$(TOP).odb
 	for corner in ss ff; do \

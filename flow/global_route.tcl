@@ -8,11 +8,12 @@ set_thread_count $thread_count
 
 read_db $::env(FLOW_IN)
 source [file join [file dirname [info script]] read_corners.tcl]
+source [file join [file dirname [info script]] read_modes.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+set_dont_touch [get_cells $port_buffers_kept]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ============================================================================
@@ -42,6 +43,19 @@ estimate_parasitics -global_routing
 puts [format "global routes: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# The placement estimate of a long branch misses its routed delay by up to
+# 20 ps, so the macro branches are checked again on the global routes.
+source [file join [file dirname [info script]] netlist_trace.tcl]
+source [file join [file dirname [info script]] macro_branch.tcl]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+lassign [standing_branches $block] branches macro_pins
+
+global_route -start_incremental
+hang_macros $block $branches $macro_pins
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin

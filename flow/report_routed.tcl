@@ -1,13 +1,15 @@
 # ============================================================================
 # report_routed.tcl
-# Routed timing of pcs_top at one corner
+# Routed timing of pcs_top in one mode at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
+set mode   $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
-set tag [dict get {ss SS ff FF} $corner]
+set tag    [dict get {ss SS ff FF} $corner]
+set name   routed_${mode}_${corner}
 
 read_db $::env(FLOW_IN)
 foreach vt $vt_flavours {
@@ -27,9 +29,9 @@ set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 
 set reports $::env(FLOW_REPORTS)
-report_checks -path_delay max -group_path_count $report_path_count -format full_clock_expanded > $reports/routed_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count $report_path_count -format full_clock_expanded > $reports/routed_${corner}_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed_${corner}_electrical.rpt
+report_checks -path_delay max -group_path_count $report_path_count -format full_clock_expanded > $reports/${name}_setup.rpt
+report_checks -path_delay min -group_path_count $report_path_count -format full_clock_expanded > $reports/${name}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
 
 # ============================================================================
 # Summary
@@ -50,7 +52,8 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
 
-set file [open $reports/routed_${corner}_summary.rpt w]
+set file [open $reports/${name}_summary.rpt w]
+puts $file [format "mode           %s" $mode]
 puts $file [format "corner         %s" $corner]
 puts $file [format "setup_wns_ps   %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $file [format "setup_tns_ps   %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
@@ -61,4 +64,4 @@ puts $file [format "slvt_share     %.1f %%" [expr {100.0 * $slvt / $cells}]]
 puts $file [format "taps_fillers   %d" $fillers]
 close $file
 report_design_area
-puts [read [open $reports/routed_${corner}_summary.rpt]]
+puts [read [open $reports/${name}_summary.rpt]]

@@ -103,6 +103,10 @@ set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFA
 
 set place_setup_margin     10.0
 
+# Buffers of ports that carry no functional path. Functional repair would
+# take them out, and sign-off wants a buffer at every port.
+set port_buffers_kept      {scan_in_*_buffer* test_mode_buffer*}
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -118,16 +122,19 @@ set macro_lead_least       40.0
 set macro_lead_most        80.0
 set macro_lead_margin      10.0
 set macro_tap_buffers      {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set macro_tap_gates        {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set macro_branch_buffers   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set mean_sample            200
 
 # Branch trials: the nets within reach, ranked by an estimate of the branch
-# in ps and ps/um, the best few tried, and the price of a ps added to the
-# tree under the tap
-set branch_reach           150.0
+# in ps and ps/um, the best few tried, the places of the first cell as
+# shares of the way to the macro, and the price of a ps added to the tree
+# under the tap
+set branch_reach           250.0
 set branch_delay           50.0
 set branch_wire_delay      0.3
-set branch_trials          8
+set branch_trials          6
+set branch_tap_shares      {0.0 0.5}
 set branch_load_weight     3.0
 
 # Registers on port paths stay within this share of the period, or this
