@@ -3,8 +3,12 @@ Layout runs
 ===========
 
 Each layout run that decided something has a row below and a record of its
-own. Slack is at SS with placement parasitics, ideal clocks, OCV and
-uncertainty. Overflow and DRC count wait for routing.
+own. Slack is at SS with OCV and uncertainty, with the parasitics and clocks
+of the stage reached: placement estimates and ideal clocks before the tree,
+global-route estimates and propagated clocks after it, and extracted
+parasitics once routed. Hold is the worse of SS and FF from the tree on.
+Overflow counts the tracks over the global router's adjusted capacity, and
+DRC the router's violations.
 
 =====================  ================  ========  ========  =========  ========  =====  ======================
 Run                    Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -13,4 +17,14 @@ First full placement   placed, stitched  -89.4     -1,156    35.6       --      
                                                                                          cells and macros
 Synthesis at high      placed, stitched  -39.8     -568      34.7       --        --     57,594 core, 32,144
 effort                                                                                   cells and macros
+Setup repair at        placed, repaired  33.3      0         35.3       --        --     57,594 core, 32,309
+placement                                                                                cells and macros
+First global routing   global routes,    30.9      0         10.2       1,003     --     57,594 core, 32,778
+                       repaired                                                          cells and macros
+Channels kept free in  global routes,    23.5      0         10.6       5         --     57,440 core, 32,583
+global placement       repaired                                                          cells and macros
+First routed layout    routed, filled,   33.7      0         9.3        5         0      57,440 core, 32,583
+                       streamed                                                          cells and macros
+Second routed layout   routed, filled,   32.5      0         9.8        7         0      57,440 core, 32,639
+                       streamed                                                          cells and macros
 =====================  ================  ========  ========  =========  ========  =====  ======================
