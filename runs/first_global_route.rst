@@ -8,13 +8,10 @@ Run record: first global routing of the design
 The first global routing took the clock tree of the 98,244-cell netlist,
 placed with the channels between the row macros open to logic, and routed it
 on M2 to M7 with 25 % of every layer's tracks kept in hand. Overall use was
-low (25.5 % of the tracks), but the routes overflowed in the macro row::
-
-    [INFO GRT-9010] 979 gcell edges exceed the adjusted capacity by 1003
-        tracks; all have free tracks.
-    M6   927444   344695   37.17%   2 / 0 / 878
-    [INFO GRT-9011] Tightest area (171.0, 14.8) (173.3, 17.1) um: 111% of
-        what detailed routing can fill
+low (25.5 % of the tracks), but 979 gcell edges ended 1,003 tracks over
+the adjusted capacity, 878 of them on M6, all with free tracks. The tightest
+area, at (171.0, 14.8) um, needed 111 % of what detailed routing can fill.
+The router's lines stand in Tool log excerpts, section 4.
 
 Setup WNS fell from 31.7 ps after the tree to -363 ps on the global routes,
 at u_merger.u_beat_fifo, before repair on the routes brought it back.

@@ -20,15 +20,11 @@ on the final netlist.
 2. Findings
 ===========
 
-The router cleared its 10,108 violations of the first pass in five passes,
-and the sign-off layout checks passed: placement (4 of 4 items), grid (7 of
-7), macros (15 of 15) and routing (6 of 6, no marker of the router's
-checker, no open or short). Antennas are not applicable, since the kit's
-technology LEF states no antenna rules::
-
-    [INFO DRT-0199]   Number of violations = 10108.
-    [INFO DRT-0199]   Number of violations = 87.
-    [INFO DRT-0199]   Number of violations = 0.
+The router cleared its 10,108 violations of the first pass in five passes
+(Tool log excerpts, section 6), and the sign-off layout checks passed:
+placement (4 of 4 items), grid (7 of 7), macros (15 of 15) and routing (6 of
+6, no marker of the router's checker, no open or short). Antennas are not
+applicable, since the kit's technology LEF states no antenna rules.
 
 Setup passed in both modes at every corner, and hold in the functional
 mode. Three faults were found.
@@ -49,10 +45,8 @@ Nine scan inputs had no buffer::
 Scan stitching had buffered every scan input. Setup repair after the tree
 took the buffers out again, as they carry no functional path.
 
-The equivalence job found the final netlist different from the RTL::
-
-    Found difference for PO: u_merger.u_desc_table.u_macro.clk (index 0)
-    Verdict: NOT-EQUIVALENT (exit 1)
+The equivalence job found the final netlist different from the RTL at the
+clock pin of the descriptor table (Tool log excerpts, section 7).
 
 The merger's descriptor and equivalence tables are clocked behind the
 merger's clock gate. The macro branch had hung them from the ungated tree,

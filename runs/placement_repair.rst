@@ -10,7 +10,9 @@ ideal clocks and placement parasitics at SS, on RVT and LVT cells, and
 legalizes the result. It was run on the placement of the synthesis record
 (98,244 cells) and again on the netlist of the later RTL (97,181 cells),
 whose global placement keeps the macro channels free (see the record of the
-first global routing).
+first global routing). The later runs keep the scan input buffers from
+repair, which moves the result a few ps (36.5 ps after repair in the second
+routed layout).
 
 The figures before and after repair are given below.
 
@@ -32,12 +34,9 @@ Run time                    --              13 s            --              9 s
 ===========
 
 The failing paths were datapath logic (the run former's plane products, the
-lane products, the ingest rotation), and sizing and the swap to LVT closed
-them in the first passes::
-
-       0 |  -39.793 |  -566.6 |  48 | u_run_former.part_by_high[1][22]/D
-      1s |  -11.787 |  -634.4 |  61 | u_run_former.part_by_high[1][22]/D
-     31c |   19.744 |     0.0 |   0 | g_lane[0].u_fit_lane.sums[39]/D
+lane products, the ingest rotation). Sizing and the swap to LVT closed them
+in the first passes, from -39.8 ps to -11.8 ps in the first and to +19.7 ps
+in the last but one, as Tool log excerpts, section 5, shows.
 
 The repair aims 10 ps past zero (``place_setup_margin``), for the wires
 that routing adds. SLVT cells were not needed, so the share of SLVT cells

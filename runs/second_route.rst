@@ -64,10 +64,31 @@ both modes.
 3. Sign-off checks
 ==================
 
-SIGNOFF_RESULTS
+The slack, clocks and electrical checks of the sign-off command ran on the
+final DEF with their own output folder, at SS, TT and FF in both modes.
+Every check item passed. The two items that failed were the rows of the
+pending list for the scan inputs' hold and buffers, which now have nothing
+under them. The figures are given below.
+
+=============================  =========  =========  =========
+Figure (ps)                    SS         TT         FF
+=============================  =========  =========  =========
+Setup slack, functional        53.1       284.5      363.9
+Setup slack, shift             258.7      371.6      437.6
+Hold slack, both modes         26.7       16.1       9.9
+core_clk mean arrival          252.6      187.0      150.8
+hclk mean arrival              148.5      110.9      89.9
+=============================  =========  =========  =========
+
+The clocks check passed all 16 items: clock skew 21.0 ps, port registers
+within 11.8 ps of their mean (the bar is 58.8 ps), and a clock slew of
+33.3 ps at TT against its 60 ps limit. The electrical check passed all 13
+items of its own, with a buffer at every port.
 
 4. Not checked
 ==============
 
-Power, IR drop, DRC and LVS of the sign-off command were not run. The clock
-slew at the typical corner was read only by the sign-off clocks check.
+Power, IR drop, DRC, LVS and the logic checks of the sign-off command were
+not run on this layout. The equivalence job on the final netlist had not
+ended after 25 minutes of its one-hour budget when this record
+was written.
