@@ -10,7 +10,8 @@ BENCH_TOP    := pcs_tb
 BENCH_FILES  := tb/pcs_tb_pkg.sv tb/pcs_tb_ahb.sv tb/pcs_tb_points.sv \
                 tb/pcs_tb_stream_mon.sv tb/pcs_tb.sv
 BENCH_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v \
-                models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v
+                models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
+                models/AO22x1_ASAP7_75t_R.v models/INVx1_ASAP7_75t_R.v
 
 # design.json names the RTL once it exists, with the package first.
 BENCH_RTL    := $(shell cd $(BENCH_ROOT) && if [ -f design.json ]; then \

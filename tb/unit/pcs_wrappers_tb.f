@@ -1,3 +1,5 @@
+../../models/AO22x1_ASAP7_75t_R.v
+../../models/INVx1_ASAP7_75t_R.v
 ../../models/fakeram_256x128.v
 ../../models/fakeram7_256x32.v
 ../../models/fakeregfile_64x64.v
