@@ -73,6 +73,28 @@ if {abs($core_width / $core_height - $core_aspect) > 0.01 * $core_aspect} {
 }
 
 # ============================================================================
+# Threshold voltage share
+# ============================================================================
+
+# ASAP7 names a cell's flavour by the suffix of its master (_SL for SLVT).
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
+    incr cell_count
+    if {[string match "*_SL" [$master getName]]} { incr slvt_count }
+}
+set slvt_share [expr {$cell_count ? double($slvt_count) / $cell_count : 1.0}]
+figure cells      $cell_count
+figure slvt_share [format "%.2f %% (%d cells)" [expr {100 * $slvt_share}] $slvt_count]
+if {!$cell_count} {
+    fail "no standard cell is placed"
+} elseif {$slvt_share > $slvt_share_most} {
+    fail [format "SLVT cells are %.2f %% of all cells, over %.0f %%" [expr {100 * $slvt_share}] [expr {100 * $slvt_share_most}]]
+}
+
+# ============================================================================
 # Macros: row order, orientation and keep-outs
 # ============================================================================
 

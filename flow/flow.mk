@@ -221,6 +221,11 @@ check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	FLOW_IN=$< $(call layout_stage,flow/check_floorplan.tcl,check_floorplan)
 	@grep -v -E '^(read|wrote|generated-by|\[INFO)' $(FLOW_LOGS)/check_floorplan.log
 
+# The same targets on the routed layout, after the tree and repair buffers.
+check-final: $(FINAL_DIR)/$(TOP).odb
+	FLOW_IN=$< $(call layout_stage,flow/check_floorplan.tcl,check_final)
+	@grep -v -E '^(read|wrote|generated-by|\[INFO)' $(FLOW_LOGS)/check_final.log
+
 signoff-early: $(FLOW_DIR)/6_detail_place.odb
 	signoff run signoff/pcs.toml --early $(FLOW_DIR)/$(TOP)_placed.def
 
@@ -230,5 +235,5 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place cts route gds picture final routed-timing clocks ci-flow ci-early check-floorplan signoff-early FORCE
+.PHONY: synth floorplan place cts route gds picture final routed-timing clocks ci-flow ci-early check-floorplan check-final signoff-early FORCE
 .DELETE_ON_ERROR:

@@ -108,6 +108,12 @@ dict for {clock pins} $registers {
         }
     }
     puts [format "%-9s %9d %9.1f %9.1f %9.1f %10.1f %10.1f %8.1f" $clock [llength $pins] $low $mean $high [expr {$high - $low}] $worst $bar]
+    if {$corner eq "ss" && $high - $low > $clock_skew_most} {
+        lappend failures "$clock skew is [format %.1f [expr {$high - $low}]] ps, over $clock_skew_most ps"
+    }
+    if {$corner eq "ss" && $high > $clock_insertion_most} {
+        lappend failures "$clock insertion delay reaches [format %.1f $high] ps, over $clock_insertion_most ps"
+    }
     if {$worst > $bar} {
         lappend failures "$clock port register $worst_pin is [format %.1f $worst] ps from the mean, over $bar ps"
     }

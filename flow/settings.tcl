@@ -18,6 +18,7 @@ set target_utilization     0.56
 set utilization_tolerance  0.01
 set placement_growth       0.04
 set core_aspect            1.5
+set slvt_share_most        0.25
 set core_margin            2.16
 set tap_master             TAPCELL_ASAP7_75t_R
 set tap_distance           25
@@ -114,6 +115,11 @@ set port_buffers_kept      {scan_in_*_buffer* test_mode_buffer*}
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew         30.0
+
+# Tree targets at SS, for every register of a clock: skew within 5 % of the
+# core period, insertion within a quarter of it for the chip's tree to match.
+set clock_skew_most        60.0
+set clock_insertion_most   300.0
 
 # Macro clock pins hang from a tree net that brings them ahead of the
 # registers' mean arrival at SS by the window below. Branches within the
