@@ -8,6 +8,7 @@
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include tools/checks_sim.mk
 
 # ============================================================================
 # Sign-off
