@@ -14,10 +14,11 @@ SCAN_CHAINS  ?= build/flow/reports/scan_chains.txt
 SCAN_DIR     := $(CHECKS_DIR)/scan
 SCAN_MACROS  := models/fakeram_256x128.v models/fakeram7_256x32.v models/fakeregfile_64x64.v
 SCAN_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_CELLS   := $(wildcard $(SCAN_KIT)/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_CELLS   := $(wildcard $(SCAN_KIT)/asap7sc7p5t_*_RVT_TT_*.v $(SCAN_KIT)/empty.v)
 
 # The kit models RVT cells alone. The LVT cells have the same function, so
 # each model file is copied into the build folder under the _L cell names.
+# empty.v gives taps and fillers an empty body, for netlists that keep them.
 .PHONY: scan-sim
 
 scan-sim:
