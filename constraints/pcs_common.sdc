@@ -36,7 +36,11 @@ set_case_analysis $test_value [get_ports test_mode]
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Except timing views
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
 set_load 10 [all_outputs]
 
 # ============================================================================
