@@ -6,6 +6,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/views.mk
 include tb/bench.mk
 include model/model.mk
 include tools/checks_sim.mk
