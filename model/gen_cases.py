@@ -355,6 +355,15 @@ def ladder_frame():
     return range_frame(ranges)
 
 
+def binomial_frame(step=60):
+    # Column k joins the runs of ring blocks 2^(k-1) long in pairs, so the
+    # labels of column 0 end in one tree of rank 7 whose deepest label is
+    # seven links from its root. Block boundaries stay `step` apart, above
+    # the merge threshold and within the run break.
+    ranges = [[1000 + step * ((ring >> column) & 1) for ring in range(128)] for column in range(8)]
+    return range_frame(ranges)
+
+
 def merge_tree_frame(threshold=50, step=48, group=4):
     # Blocks of one, two and four groups close on their partner block in turn.
     # A group moves at most `step` a column, so every run continues.
@@ -620,6 +629,13 @@ def case_review_scenes():
     body.sector(6, 300, merge_tree_frame())
     body.sector(0, 301, chain_frame())
     body.sector(5, 302, ladder_frame())
+
+    # Binomial label trees, with a run break above the merge threshold
+    deep = obstacle_settings()
+    deep[RUN_BREAK] = 120
+    body.configure(deep)
+    body.commit()
+    body.sector(7, 303, binomial_frame())
     body.configure(base_settings())
     body.commit()
 
@@ -842,8 +858,8 @@ CASES_TABLE = [
      "Twelve urban sectors from four sensors back to back, with a dense truck sector and a sector without ground."),
     ("review_scenes", case_review_scenes,
      "Fence and wall, a wall across sectors with and without another sensor between, merge trees of depth three, "
-     "the chain scene, a ladder that joins every label 1 to 254, alternating mount heights and a band "
-     "without points."),
+     "the chain scene, a ladder that joins every label 1 to 254, binomial label trees seven links deep, "
+     "alternating mount heights and a band without points."),
     ("overflow", case_overflow,
      "A cluttered sector past 254 runs, sectors of exactly 254 and 255 runs, and a sector after them."),
     ("malformed", case_malformed,
@@ -895,7 +911,7 @@ def index_text(summaries):
              "are the allocated labels summed over the sectors, overflow the runs given",
              "label 255, degenerate the final planes that are default planes, linked the",
              "sectors that continue the sector labelled before them, and depth the",
-             "longest parent chain in the equivalence table.",
+             "longest parent chain that the unions build before any find shortens it.",
              ""]
     header = ("Case", "Sectors", "Beats", "Records", "Labels", "Overflow", "Degenerate", "Linked", "Depth")
     rows = [header] + [(name,) + tuple(str(summary[key]) for key in
