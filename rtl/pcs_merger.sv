@@ -42,7 +42,7 @@ module pcs_merger
   } record_t;
 
   typedef enum logic [1:0] {PASS, ROOTS, RECORDS} phase_t;
-  typedef enum logic [1:0] {UNION_IDLE, UNION_FIND, UNION_RANK} union_state_t;
+  typedef enum logic [1:0] {UNION_IDLE, UNION_FIND, UNION_RANK, UNION_COMPRESS} union_state_t;
   typedef enum logic [1:0] {ROOT_READ, ROOT_WAIT, ROOT_HOLD, ROOT_DONE} root_state_t;
   typedef enum logic [1:0] {TOTAL_IDLE, TOTAL_LOAD, TOTAL_FLUSHED} total_state_t;
 
@@ -169,6 +169,11 @@ module pcs_merger
   logic [7:0]         union_b;
   logic [7:0]         find_label;
   logic               find_second;
+  logic               find_from_b;
+  logic [1:0]         find_hops;
+  logic               find_compress;
+  logic               compress_a;
+  logic               compress_b;
   logic [7:0]         find_other;
   logic [7:0]         known_root;
   logic [2:0]         known_rank;
@@ -194,6 +199,11 @@ module pcs_merger
   assign found_first = parent == find_label || (memo_valid && parent == memo_root);
   assign first_root  = parent;
   assign first_rank  = parent == find_label ? rank : memo_rank;
+
+  // A find that ends two or more links from its start label rewrites that
+  // label's parent to the root once the union is done. This keeps the table
+  // cycles of a sector's unions bounded.
+  assign find_compress = find_hops == 2'd2 || (find_hops == 2'd1 && parent != find_label);
 
   // ==========================================================================
   // Fold, roots
@@ -347,7 +357,12 @@ module pcs_merger
             equiv_addr  = rank_label;
             equiv_wdata = {rank_value, rank_label};
           end
-          default: ;
+          UNION_COMPRESS: begin
+            equiv_ce    = 1'b1;
+            equiv_we    = 1'b1;
+            equiv_addr  = compress_a ? union_a : union_b;
+            equiv_wdata = {3'd0, memo_root};
+          end
         endcase
       end
 
@@ -534,12 +549,16 @@ module pcs_merger
           if (phase != PASS)
             memo_valid <= 1'b0;
           if (op_pop && op_is_union) begin
-            union_a <= op_first;
-            union_b <= op_second;
+            union_a    <= op_first;
+            union_b    <= op_second;
+            compress_a <= 1'b0;
+            compress_b <= 1'b0;
             if (!(hit_first && hit_second)) begin
               union_state <= UNION_FIND;
               find_second <= hit_first || hit_second;
               find_label  <= hit_first ? op_second : op_first;
+              find_from_b <= hit_first;
+              find_hops   <= 2'd0;
               find_other  <= op_second;
               known_root  <= memo_root;
               known_rank  <= memo_rank;
@@ -549,13 +568,23 @@ module pcs_merger
 
         UNION_FIND: begin
           if (find_second) begin
+            if (parent == known_root || parent == find_label) begin
+              if (find_from_b)
+                compress_b <= find_compress;
+              else
+                compress_a <= find_compress;
+            end
+
             if (parent == known_root) begin
-              union_state <= UNION_IDLE;
+              union_state <= compress_a || find_compress ? UNION_COMPRESS : UNION_IDLE;
               memo_valid  <= 1'b1;
               memo_root   <= known_root;
               memo_rank   <= known_rank;
             end else if (parent == find_label) begin
-              union_state <= rank == known_rank ? UNION_RANK : UNION_IDLE;
+              if (rank == known_rank)
+                union_state <= UNION_RANK;
+              else
+                union_state <= compress_a || find_compress ? UNION_COMPRESS : UNION_IDLE;
               memo_valid  <= 1'b1;
               if (rank < known_rank) begin
                 memo_root <= known_root;
@@ -571,29 +600,41 @@ module pcs_merger
               end
             end else begin
               find_label <= parent;
+              find_hops  <= find_hops == 2'd0 ? 2'd1 : 2'd2;
             end
           end else if (found_first) begin
+            compress_a <= find_compress;
             if (find_other == first_root) begin
-              union_state <= UNION_IDLE;
+              union_state <= find_compress ? UNION_COMPRESS : UNION_IDLE;
               memo_valid  <= 1'b1;
               memo_root   <= first_root;
               memo_rank   <= first_rank;
             end else begin
               find_second <= 1'b1;
               find_label  <= find_other;
+              find_from_b <= 1'b1;
+              find_hops   <= 2'd0;
               known_root  <= first_root;
               known_rank  <= first_rank;
             end
           end else begin
             find_label <= parent;
+            find_hops  <= find_hops == 2'd0 ? 2'd1 : 2'd2;
           end
         end
 
         UNION_RANK: begin
-          union_state <= UNION_IDLE;
+          union_state <= compress_a || compress_b ? UNION_COMPRESS : UNION_IDLE;
         end
 
-        default: union_state <= UNION_IDLE;
+        UNION_COMPRESS: begin
+          if (compress_a)
+            compress_a <= 1'b0;
+          else
+            compress_b <= 1'b0;
+          if (!(compress_a && compress_b))
+            union_state <= UNION_IDLE;
+        end
       endcase
     end
   end
