@@ -364,6 +364,11 @@ def binomial_frame(step=60):
     return range_frame(ranges)
 
 
+def level_frame(rng, levels=3, step=60):
+    # Ranges on a few levels, so runs break, continue and join at random
+    return range_frame([[1000 + step * rng.randrange(levels) for ring in range(128)] for column in range(8)])
+
+
 def merge_tree_frame(threshold=50, step=48, group=4):
     # Blocks of one, two and four groups close on their partner block in turn.
     # A group moves at most `step` a column, so every run continues.
@@ -636,6 +641,13 @@ def case_review_scenes():
     body.configure(deep)
     body.commit()
     body.sector(7, 303, binomial_frame())
+
+    # Random levels, with runs that break and rejoin between columns
+    mixed = obstacle_settings()
+    mixed[RUN_BREAK] = 70
+    body.configure(mixed)
+    body.commit()
+    body.sector(6, 305, level_frame(rng(38)))
     body.configure(base_settings())
     body.commit()
 
@@ -859,7 +871,7 @@ CASES_TABLE = [
     ("review_scenes", case_review_scenes,
      "Fence and wall, a wall across sectors with and without another sensor between, merge trees of depth three, "
      "the chain scene, a ladder that joins every label 1 to 254, binomial label trees seven links deep, "
-     "alternating mount heights and a band without points."),
+     "runs on random range levels, alternating mount heights and a band without points."),
     ("overflow", case_overflow,
      "A cluttered sector past 254 runs, sectors of exactly 254 and 255 runs, and a sector after them."),
     ("malformed", case_malformed,
