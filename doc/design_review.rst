@@ -88,8 +88,15 @@ S6   The late change has no per-bank copy of k,   medium   k is part of the conf
 4. Open points
 ==============
 
-The rank bound of S2 limits one find to eight reads, so one union costs at most
-18 equivalence-table cycles. A constructed sector with a union on every ring
-of columns 1 to 7 (889 unions) could in principle take 16,002 cycles, above the
-chip's need of 10,376 cycles a sector. The scenes that were run stay far below
-it. The bound is listed as an open item in section 6 of the plan.
+The one open point left after the second review is now closed. It is listed
+below.
+
+==== ============================================ ======== ================================================ ====================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ====================
+O1   One union may take 18 table cycles (two      high     A find of a union that ends two or more links    review_scenes
+     finds of eight reads and two writes), so a            from its start label rewrites that label's       (binomial label
+     sector with a union on every ring of                  parent to the root after the union. The union    trees), bound in
+     columns 1 to 7 could need 16,002 cycles,              engine then needs at most 5,588 cycles a sector, plan section 6.1
+     above the chip's 10,376 cycles a sector               and the worst sector 8,720 with pass and fold
+==== ============================================ ======== ================================================ ====================

@@ -268,8 +268,10 @@ bits. A new label is its own parent with rank 0. ``find(x)`` follows the
 parents to the root. ``union(p, q)`` finds both roots and, when they differ,
 links the root of lower rank under the other; with equal ranks the higher
 label is linked under the lower, whose rank grows by one. The ranks bound
-every chain to seven links. A find may rewrite the parent of the label it
-started from to the root, which changes no root.
+every chain to seven links. When a find of a union ends two or more links
+from the label it started from, that label's parent is rewritten to the
+union's root once the union is done. The fold's finds rewrite their start
+label in the same way. Neither rewrite changes a root.
 
 Unions are carried out in the order in which the run former raises them. The
 roots, and so every output, depend only on that order.
@@ -314,18 +316,86 @@ Cycles a column                                      354        460
 
 The typical sector is the urban scene of the sustained workload. The worst has
 no ground point, a new label on every ring and 254 labels, and stays within
-the chip's need of 1,297 cycles a column. Unions add to the label pass: each
-find takes one table read a link, at most eight, and the run former waits
-when four unions are pending.
+the chip's need of 1,297 cycles a column.
 
-The ranks bound one union to at most 18 equivalence-table cycles (two finds of
-up to eight reads, and two writes). A sector can raise at most one union a
-ring in columns 1 to 7, 889 unions, so a constructed sector could in
-principle need 16,002 cycles of unions, above the chip's 10,376 cycles a
-sector. No such sector has been built. The chain scene, 889 unions into one
-cluster, took 1,927 cycles for its label pass, and the union ladder, which
-joins all 254 labels, stays within the budget too. The worst case remains an
-open item.
+Unions overlap the label pass. The run former queues them, up to four, and
+waits only when the queue is full, so the label stage of a sector lasts at
+most the pass plus the cycles in which the union engine is busy. The fold and
+the descriptor output follow, and the next label pass starts only after the
+last descriptor beat. With the union bound of section 6.1, the worst sector
+holds the run former and the merger for 2,112 + 5,588 + 1,020 = 8,720
+cycles, 1,090 cycles a column.
+
+6.1 Union bound
+---------------
+
+The union engine makes one equivalence-table access a cycle. At most 254
+labels take part in unions, and a sector raises at most one union a ring in
+columns 1 to 7. The engine's busy cycles in one sector are bounded as
+follows.
+
+A root of rank k holds at least 2^k labels, so no rank exceeds 7. The depth
+of a label, its number of links to the root, grows only when its root is
+linked under another root, and the rank of its root then grows by at least
+one. A label therefore gets deeper at most seven times in a sector, and the
+first of these starts at depth 0, when the label itself is linked.
+
+The potential P is the sum over all labels of max(depth - 1, 0). It starts at
+0 and never falls below it. Only links raise it, by at most 6 for each label
+that is linked, and at most 253 labels are linked, so P rises by at most
+1,518 in a sector.
+
+A find from a label at depth d takes d + 1 cycles, one read a link and one
+for the root. When the memo of the last union's root ends a find one read
+early, its last cycle is idle instead. When d is 2 or more, the start label is
+rewritten after the union, one more cycle, which lowers P by at least d - 1.
+A find therefore costs at most 2 + 2 max(d - 1, 0) cycles, and the part above
+2 adds up to at most 2 x 1,518 cycles in a sector.
+
+The memo also holds the labels of the last union. The union of ring r names
+the label of ring r - 1, which the union of ring r - 1 named as well, so only
+the first union of a run of consecutive union rings needs two finds. A union
+whose labels both hit the memo takes one idle cycle and no find. A column of
+127 rings therefore takes at most 128 finds and memo cycles, which cost at
+most 2 x 128 cycles besides the part above.
+
+The terms of the bound are listed below.
+
+==================================================== ===========
+Term                                                 Cycles
+==================================================== ===========
+Finds and memo cycles, 2 x 128 a column, 7 columns   1,792
+Reads past depth 1 and rewrites, 2 x 1,518           3,036
+Links and rank writes, 2 x 253                       506
+New labels, one write each                           254
+Union engine, worst sector                           5,588
+==================================================== ===========
+
+Without the rewrite a find can take 8 cycles at any time, and the same count
+gives 8 x 896 + 506 + 254 = 7,928 cycles, which with the pass and the fold
+comes to 11,060 cycles, above the chip's 10,376 cycles a sector.
+
+No case comes near the bound. The deepest case is the sector of binomial
+label trees in the review scenes, where column k joins ring blocks of 2^(k-1)
+rings in pairs, so the 128 labels of column 0 end in one tree of rank 7 after
+769 unions, with its deepest label seven links from the root. The label stage
+of four review scenes, from the start of the pass to the start of the fold, is
+given below for the merger with and without the rewrite, as measured in
+simulation.
+
+=========================== ======= ================ ===============
+Scene                       Unions  Without rewrite  With rewrite
+=========================== ======= ================ ===============
+Merge trees of depth three  160     1,262            1,262
+Chain scene                 889     1,935            1,935
+Binomial label trees        769     2,960            2,579
+Runs on random range levels 152     1,562            1,563
+=========================== ======= ================ ===============
+
+In the binomial trees the union engine is busy for 2,562 cycles, against
+2,943 without the rewrite. The terms above give 3,698 cycles for its 128
+labels and 127 links. On random range levels a rewrite can cost one cycle
+more than it saves later.
 
 7. Clocks, resets and modes
 ===========================
