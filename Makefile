@@ -34,8 +34,19 @@ ci:
 feed-points: $(FINAL_DIR)/$(TOP).def
 	python3 flow/feed_points.py $< signoff/pcs_feeds.toml
 
-# Whole sign-off of the final layout, run outside CI
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off of the final layout and the project's own checks, run
+# outside CI. Every step runs, and the target fails if any of them fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-xcheck || status=1; \
+	echo "own checks and sign-off: exit $$status"; \
+	exit $$status
 
 .PHONY: signoff-bench ci feed-points signoff
