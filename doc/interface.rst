@@ -62,16 +62,16 @@ pts_tready      out   Beat accepted
 
 The beat fields are given in the next table.
 
-================ ========= ==================================================
-Field            Bits      Meaning
-================ ========= ==================================================
+================ ============ ==================================================
+Field            Bits         Meaning
+================ ============ ==================================================
 range            tdata[15:0]  Measured range, unsigned, cm. 0 means no return.
 ring             tdata[22:16] Laser ring, 0 (lowest) to 127
 return           tdata[23]    0 for the first return, 1 for the second
 intensity        tdata[31:24] Return intensity, unsigned
 column           tuser[11:0]  Azimuth step, 0 to 4,095, 4,096 steps a turn
 sensor           tuser[14:12] Sensor, 0 to 7
-================ ========= ==================================================
+================ ============ ==================================================
 
 A column is normally sent as 256 beats in position order, where the position
 of a beat is ``2 * ring + return``, and its last beat carries pts_tlast. The
@@ -230,9 +230,9 @@ points          [27:16]     Points (cluster total for a root)
 continuation    [28]        Continues a run of the preceding sector
 overflow        [29]        This is label 255
 (reserved)      [31:30]     0
-x_min, x_max    [47:32], [63:48]    Bounding box in x
-y_min, y_max    [79:64], [95:80]    Bounding box in y
-z_min, z_max    [111:96], [127:112] Bounding box in z
+x_min, x_max    [47:32],    [63:48]    Bounding box in x
+y_min, y_max    [79:64],    [95:80]    Bounding box in y
+z_min, z_max    [111:96],   [127:112] Bounding box in z
 =============== =========== ====================================================
 
 A root record (root equal to label) carries its cluster's totals: the union of

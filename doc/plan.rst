@@ -42,30 +42,30 @@ Each sector buffer bank holds one sector and moves through fill, fit and label.
 With two banks, the fit of one sector overlaps the fill or the label pass of
 the other. The units are listed below, one module each.
 
-================ ================= =========================================================
-Unit             Module            Function
-================ ================= =========================================================
-Ingest           pcs_ingest        Point stream, sector framing, table lookups, x/y/z,
-                                   ring words, seed sums
-Sector buffer    pcs_sector_buf    Two banks of four macros, write port, read paths to the
-                                   lanes and the run former
-Fit lane         pcs_fit_lane      One ring word (two points) a cycle, band select,
-                                   residual test, exact sums for four bands
-Solver           pcs_solver        Plane of each band from its sums
-Sequencer        pcs_sector_seq    Bank states, per-bank configuration, pass order, lane and
-                                   solver control, counters
-Run former       pcs_run_former    Ground test, run break, label allocation, ring state
-Merger           pcs_merger        Unions in the equivalence table, descriptors, fold
-Output           pcs_out_stream    Label and descriptor streams with skid buffers
-Register file    pcs_ahb_regs      AHB-Lite slave, configuration, status, interrupt
-Clock crossing   pcs_cdc           Commit, status return and table commands between clocks
-Wrappers         pcs_sram_256x128, Macros, clock gates, two-flop synchronizers and the
-                 pcs_sram_256x32,  core reset synchronizer
+================ ================== =========================================================
+Unit             Module             Function
+================ ================== =========================================================
+Ingest           pcs_ingest         Point stream, sector framing, table lookups, x/y/z,
+                                    ring words, seed sums
+Sector buffer    pcs_sector_buf     Two banks of four macros, write port, read paths to the
+                                    lanes and the run former
+Fit lane         pcs_fit_lane       One ring word (two points) a cycle, band select,
+                                    residual test, exact sums for four bands
+Solver           pcs_solver         Plane of each band from its sums
+Sequencer        pcs_sector_seq     Bank states, per-bank configuration, pass order, lane and
+                                    solver control, counters
+Run former       pcs_run_former     Ground test, run break, label allocation, ring state
+Merger           pcs_merger         Unions in the equivalence table, descriptors, fold
+Output           pcs_out_stream     Label and descriptor streams with skid buffers
+Register file    pcs_ahb_regs       AHB-Lite slave, configuration, status, interrupt
+Clock crossing   pcs_cdc            Commit, status return and table commands between clocks
+Wrappers         pcs_sram_256x128,  Macros, clock gates, two-flop synchronizers and the
+                 pcs_sram_256x32,   core reset synchronizer
                  pcs_regfile_64x64,
                  pcs_clock_gate,
                  pcs_sync,
                  pcs_reset_sync
-================ ================= =========================================================
+================ ================== =========================================================
 
 3. Points
 =========
