@@ -173,3 +173,7 @@ set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP
 # ============================================================================
 
 set report_path_count      20
+
+# Setup margin at SS that the base keeps on the run-break paths for the late
+# change
+set run_break_slack_least  100.0
