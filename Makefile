@@ -36,10 +36,12 @@ feed-points: $(FINAL_DIR)/$(TOP).def
 
 # Whole sign-off of the final layout and the project's own checks, run
 # outside CI. Every step runs, and the target fails if any of them fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The feed points are written again from the final DEF first, so a changed
+# outline shows as a change of signoff/pcs_feeds.toml. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: final views feed-points
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
