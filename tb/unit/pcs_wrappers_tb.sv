@@ -201,6 +201,24 @@ module pcs_wrappers_tb;
       if (rf_wr_en)
         rf_image[rf_wr_addr] = (rf_image[rf_wr_addr] & ~rf_wr_mask) | (rf_wr_data & rf_wr_mask);
     end
+
+    // Same word read and written in one cycle
+    for (int address = 0; address < 64; address += 7) begin
+      rf_rd_en   = 1'b1;
+      rf_rd_addr = 6'(address);
+      rf_wr_en   = 1'b1;
+      rf_wr_addr = 6'(address);
+      rf_wr_mask = '1;
+      rf_wr_data = ~rf_image[address];
+      next_cycle();
+      if (rf_rd_data !== rf_image[address])
+        fail($sformatf("64x64 word %0d read in its write cycle is not the old word", address));
+      rf_image[address] = ~rf_image[address];
+      rf_wr_en = 1'b0;
+      next_cycle();
+      if (rf_rd_data !== rf_image[address])
+        fail($sformatf("64x64 word %0d does not read the new word after its write", address));
+    end
     rf_rd_en = 1'b0;
     rf_wr_en = 1'b0;
   endtask
