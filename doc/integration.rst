@@ -44,16 +44,15 @@ below and fails on any miss. VIEWS_SOURCE and VIEWS_DIR
 name another routed folder and another output folder, so a later revision
 gets its views from the same target.
 
-The views of the second routed layout, written and checked by ``make views``,
-gave the figures below. Each range runs from the early to the late arc, at a
+The views of the frozen layout, written and checked by ``make views`` in the
+clean ``make signoff`` of commit ``7f6e27d``, gave the figures below. Each range runs from the early to the late arc, at a
 clock slew of 0 ps and the least load of the table.
 
 ================================== =============== =============== ===============
 Figure (ps)                        SS              TT              FF
 ================================== =============== =============== ===============
-lbl_tvalid after core_clk          390.7 to 578.0  284.3 to 416.1  224.8 to 324.4
-core_clk insertion, model          165.2 to 260.5  125.1 to 200.0  98.5 to 168.8
-hclk insertion, model              124.8 to 142.1  95.6 to 107.8   78.1 to 88.6
+lbl_tvalid after core_clk          511.2 to 552.7  362.5 to 408.2  278.7 to 326.6
+core_clk insertion, model          175.2 to 274.2  132.1 to 211.8  106.4 to 177.3
 ================================== =============== =============== ===============
 
 Note the following about the models.
@@ -67,16 +66,14 @@ Note the following about the models.
 - ahb_haddr[1:0] and ahb_htrans[0] are not read (Tortosa-PCS interface,
   section 2.6) and have no arcs. scan_en, test_mode and scan_in have none in
   the functional mode either.
-- The models of the second routed layout hold combinational arcs from
-  core_rst_n to pts_tready, lbl_tvalid and dsc_tvalid (280 to 395 ps at SS).
-  They pass through the scan bypass of the core reset synchronizer, whose
-  mapping has since been changed in the RTL. The views must be written again
-  from the next routed layout.
+- The models of the frozen layout hold no arc from core_rst_n to an output.
+  core_rst_n reaches the core only through the reset synchronizer in the
+  functional mode.
 
 2. Outline and pins
 ===================
 
-The outline is a rectangle of 297.756 x 200.070 um with its origin at the
+The outline is a rectangle of 299.214 x 201.150 um with its origin at the
 south-west corner. The core lies 2.16 um inside each edge. Every signal pin
 sits on the die edge as a shape 0.024 um wide and 0.084 um deep. The south
 edge has no pins.
@@ -96,23 +93,21 @@ The groups are given below, with the centres of their first and last pins.
 ===================== ====== ===== ===== ============== ============ ====================
 Group                 Edge   Layer Pins  First pin      Last pin     Span (um)
 ===================== ====== ===== ===== ============== ============ ====================
-Scan                  north  M5    34    scan_en        scan_out[0]  x 11.100 to 84.444
-Clocks and resets     north  M5    4     core_rst_n     hresetn      x 86.652 to 93.324
-AHB control, address  north  M5    20    ahb_hsel       ahb_haddr[0] x 95.532 to 137.772
-AHB data, response    north  M5    67    ahb_hwdata[31] irq          x 139.980 to 286.668
-Points in             west   M4    50    pts_tvalid     pts_tdata[0] y 98.172 to 189.132
-Labels out            east   M4    67    lbl_tvalid     lbl_tdata[0] y 97.452 to 128.412
-Descriptors out       east   M4    131   dsc_tvalid     dsc_tdata[0] y 128.892 to 189.852
+Scan                  north  M5    34    scan_en        scan_out[0]  x 11.100 to 84.828
+Clocks and resets     north  M5    4     core_rst_n     hresetn      x 87.084 to 93.756
+AHB control, address  north  M5    20    ahb_hsel       ahb_haddr[0] x 96.012 to 138.444
+AHB data, response    north  M5    67    ahb_hwdata[31] irq          x 140.652 to 288.108
+Points in             west   M4    50    pts_tvalid     pts_tdata[0] y 98.172 to 190.188
+Labels out            east   M4    67    lbl_tvalid     lbl_tdata[0] y 97.500 to 128.796
+Descriptors out       east   M4    131   dsc_tvalid     dsc_tdata[0] y 129.276 to 190.908
 ===================== ====== ===== ===== ============== ============ ====================
 
 The floorplan spreads the 125 north pins evenly over the edge less 10 um at
-each corner, a pitch of 277.756 / 125 = 2.222 um. The side pins share the
-logic band above the macro row, from 11.08 um above the 84 um macros
-(y = 97.24 um) to 10 um below the north edge (y = 190.07 um). That gives
-92.83 / 50 = 1.857 um on the west edge and 92.83 / 198 = 0.469 um on the
-east edge. Pins snap to the routing tracks, so neighbours in the final DEF
-stand 2.208 or 2.256 um apart on the north edge, 1.824 or 1.872 um on the
-west edge and 0.432 or 0.480 um on the east edge.
+each corner, and the side pins over the logic band above the macro row, from
+11.08 um above the 84 um macros to 10 um below the north edge. In the final
+DEF of the frozen layout the pins stand about 2.234 um apart on the north
+edge, 1.878 um on the west edge and 0.474 um on the east edge, each snapped
+to a routing track.
 
 3. Supply
 =========
@@ -123,25 +118,26 @@ whole core. They are given below.
 ====== ===== =========== ============================ ====== =================
 Net    Layer Width (um)  Centres, x (um)              Straps Extent, y (um)
 ====== ===== =========== ============================ ====== =================
-VSS    M7    0.544       7.56 + 10.8 k, k = 0 to 26   27     2.151 to 197.919
-VDD    M7    0.544       12.96 + 10.8 k, k = 0 to 26  27     2.151 to 197.919
+VSS    M7    0.544       7.56 + 10.8 k, k = 0 to 26   27     2.151 to 198.999
+VDD    M7    0.544       12.96 + 10.8 k, k = 0 to 26  27     2.151 to 198.999
 ====== ===== =========== ============================ ====== =================
 
 The block assumes that the chip grid's M8 straps run east to west every 24 um
 for each net, VDD at y = 6 + 24 k and VSS at y = 18 + 24 k, and that the chip
-places the M7 to M8 vias where they cross the block's straps. That gives
-8 feed points on every strap and 216 for each net. The block's IR-drop check
-takes its sources at exactly these points. The first whole sign-off measured
-91.3 mW at TT on the sustained workload (68.8 mW of it in the macros) and a
-static drop of 1.56 % (10.95 mV) with these feeds, against the 3 % that the
-block may use.
+places the M7 to M8 vias where they cross the block's straps. That gives 9
+feed points on every VDD strap and 8 on every VSS strap, 243 and 216, and the
+block's IR-drop check takes its sources at exactly these points. The
+sign-off at RTL freeze measured 88.2 mW at TT on the sustained workload
+(65.7 mW of it in the macros) and a static drop of 1.43 % on VDD and 1.46 %
+(10.2 mV) on VSS, against the 3 % that the block may use. That run took
+only 216 VDD points, from the outline before the freeze.
 
 4. Clocks and resets
 ====================
 
 The two clocks are asynchronous. Their constraints and the insertion delays
-of the second routed layout are given below. The mean register arrival is the
-one that sign-off's clocks check measured on that layout, with the SDC's
+of the frozen layout are given below. The mean register arrival is the
+one that the sign-off at RTL freeze measured, with the SDC's
 driving cell at the clock port. The timing models carry their insertion in
 their own arcs (section 1).
 
@@ -149,8 +145,8 @@ their own arcs (section 1).
 Clock        Period    Uncertainty,  Uncertainty, Sinks     Mean register arrival
              (ns)      setup (ps)    hold (ps)              SS / TT / FF (ps)
 ============ ========= ============= ============ ========= =====================
-core_clk     1.176     35            8            16,200    252.6 / 187.0 / 150.8
-hclk         2.5       75            8            1,485     148.5 / 110.9 / 89.9
+core_clk     1.176     35            8            16,205    261.5 / 194.1 / 157.3
+hclk         2.5       75            8            1,485     137.3 / 103.7 / 85.1
 ============ ========= ============= ============ ========= =====================
 
 Port delays count from the mean clock arrival of the block's own registers,
@@ -184,8 +180,8 @@ Scan is full scan in 16 chains, each in one clock domain. scan_in[i] starts
 chain i and scan_out[i] ends it. In shift both clocks run at 10 ns with
 scan_en and test_mode at 1, and the scan ports have 2,000 ps outside the
 block both ways. In the functional mode the chip must hold scan_en and
-test_mode at 0, and the scan ports carry no data. The chains of the second
-routed layout are given below.
+test_mode at 0, and the scan ports carry no data. The chains of the frozen
+layout are given below.
 
 ============ ========= ========================
 Chains       Clock     Flops a chain
@@ -194,25 +190,25 @@ Chains       Clock     Flops a chain
 14 and 15    hclk      742 or 743
 ============ ========= ========================
 
-The 16 chains hold 17,685 flops. Every clock gate passes its clock while
+The 16 chains hold 17,690 flops. Every clock gate passes its clock while
 scan_en is 1.
 
 6. Layers and blockages
 =======================
 
 The block uses M1 to M7 and leaves M8 and M9 to the chip. The use of each
-layer and the wire of the second routed layout are given below.
+layer and the wire of the frozen layout are given below.
 
 ====== ================================================= ============
 Layer  Use                                               Wire (um)
 ====== ================================================= ============
 M1     Cell pins, supply rails
-M2     Signals, supply rails                             117,574
-M3     Signals                                           227,750
-M4     Signals, clocks, west and east pins, macro pins   206,289
-M5     Signals, clocks, north pins, supply straps        177,600
-M6     Signals, clocks, supply straps                    183,600
-M7     Signals, clocks, supply pins                      47,954
+M2     Signals, supply rails                             123,203
+M3     Signals                                           225,797
+M4     Signals, clocks, west and east pins, macro pins   197,952
+M5     Signals, clocks, north pins, supply straps        158,552
+M6     Signals, clocks, supply straps                    184,595
+M7     Signals, clocks, supply pins                      58,044
 M8, M9 Not used, the chip's grid and routing             0
 ====== ================================================= ============
 

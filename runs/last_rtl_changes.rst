@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run record: last RTL changes before freeze
-=========================================
+==========================================
 
 1. Changes
 ==========

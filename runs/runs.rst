@@ -8,7 +8,9 @@ of the stage reached: placement estimates and ideal clocks before the tree,
 global-route estimates and propagated clocks after it, and extracted
 parasitics once routed. Hold is the worse of SS and FF from the tree on.
 Overflow counts the tracks over the global router's adjusted capacity, and
-DRC the router's violations.
+DRC the router's violations. The row of the sign-off at RTL freeze takes its
+slack from the sign-off command, and runs/signoff.csv keeps that run's
+figures as ``signoff run --record`` wrote them.
 
 =====================  ================  ========  ========  =========  ========  =====  ======================
 Run                    Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -27,4 +29,7 @@ First routed layout    routed, filled,   33.7      0         9.3        5       
                        streamed                                                          cells and macros
 Second routed layout   routed, filled,   32.5      0         9.8        7         0      57,440 core, 32,639
                        streamed                                                          cells and macros
+Sign-off at RTL        routed, filled,   42.4      0         9.1        10        0      58,044 core, 32,653
+freeze, clean rebuild  streamed, signed                                                  cells and macros
+                       off
 =====================  ================  ========  ========  =========  ========  =====  ======================
