@@ -136,4 +136,12 @@ Every figure of runs/signoff.csv came out the same. The base revision is
 signed off at this run. The feed points of the IR-drop check were those of
 the outline before the freeze, with 216 VDD points where the frozen layout
 has 243 (one M8 row more crosses the VDD straps). Commit ``47342b8`` writes
-them again, so the next whole run measures the drop with all 243.
+them again. The IR check alone on the same layout with all 243 points
+reported::
+
+    PASS  ir           2 of 2 items passed, 1045 s
+            note: static, with ideal supplies: VDD at the 243 points of power.sources;
+            VSS at the 216 points of power.sources
+
+with the same drop as before, 1.4334 % on VDD and 1.4611 % on VSS, both at
+u_run_former.u_ring_state.u_macro, far from the added row.
