@@ -10,6 +10,7 @@ include flow/views.mk
 include tb/bench.mk
 include model/model.mk
 include tools/checks_sim.mk
+include eco/eco.mk
 
 # ============================================================================
 # Sign-off
