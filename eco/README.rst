@@ -1,0 +1,220 @@
+.. ===========================================================================
+.. README.rst
+.. Late revision of the segmentation engine
+.. ===========================================================================
+
+=====================
+Late revision
+=====================
+
+1. Change
+=========
+
+The late revision makes the run break range-scaled. A run continues when
+``|R - state[r].range| <= T0 + (R >> k)``, where R is the range of the
+selected point and k is RUN_SCALE[3:0]. k resets to 15, which keeps the base
+rule for every range below 327.68 m, and it has its own register, so writing
+RUN_BREAK never changes it. k is committed with the rest of the
+configuration and copied per bank with T0 when a sector opens.
+
+The threshold is an unsigned 17-bit sum, at most 131,070, and is never
+truncated. The run former forms the window R - T to R + T in the stage ahead
+of the ring-state read, as the base does for T = T0, so the shifter and the
+adder add nothing between the ring-state read data and the decision flop
+(decide_match). The specification of the change is in the patched copies of
+the Tortosa-PCS plan (sections 5.2, 5.4 and 8) and the Tortosa-PCS interface
+(section 3).
+
+The frozen design stays as it is, and the late revision exists only as
+``late_change.patch``, a unified diff for ``patch -p1`` against the frozen
+tree. The patch is the source of the late revision.
+
+2. Patch
+========
+
+The patch touches the files below. Lines are counted as the patch adds and
+removes them.
+
+============================ ===== ======= ==================================================
+File                         Added Removed Change
+============================ ===== ======= ==================================================
+rtl/pcs_pkg.sv               2     0       run_scale field and its reset value of 15
+rtl/pcs_ahb_regs.sv          5     0       RUN_SCALE at 0x090, written and read
+rtl/pcs_run_former.sv        6     4       k latched with T0, threshold T0 + (R >> k)
+rtl/pcs_ingest.sv            4     3       run_scale added to the unused fields of the fill
+model/pcs_model.py           10    4       RUN_SCALE register and the scaled threshold
+model/gen_cases.py           116   1       cases late_scale and late_config
+model/check_model.py         30    0       pedestrian and wall at k = 15, 5 and 0
+tb/pcs_tb_pkg.sv             1     1       RUN_SCALE as RW, reset 0x0000000F, mask 0xF
+tb/pcs_tb.sv                 50    2       runs late_scale and late_config, RUN_SCALE writes
+tb/unit/pcs_control_tb.sv    2     3       RUN_SCALE in the configuration image
+tb/README.rst                12    1       runs and review coverage
+doc/plan.rst                 34    20      continuation tests and section 8
+doc/interface.rst            9     4       RUN_SCALE row and text
+design.json                  4     1       three bench entries
+============================ ===== ======= ==================================================
+
+The crossing and the sequencer need no change, because the commit data, the
+core shadow and each bank's copy hold the whole configuration structure.
+
+``make_patch.sh edit`` writes ``build/eco/edit`` as the committed tree with
+the patch applied. After editing it, ``make_patch.sh diff`` writes the patch
+again, with dateless headers, from the difference to the committed tree.
+
+3. Build targets
+================
+
+The targets of ``eco.mk`` are listed below. They work in ``build/eco/src``
+and never touch the frozen sources.
+
+=================== ==========================================================
+Target              Action
+=================== ==========================================================
+``eco-src``         Copies rtl, model, tb, tests, doc, models, design.json and
+                    the simulator's bench include, applies the patch and
+                    writes every case again with the patched generator. A hunk
+                    that fails or needs an offset or fuzz stops the target.
+``eco-model-check`` Requires the late model to reproduce every frozen case,
+                    then runs the patched model check (case check, known
+                    scenes, injected fault)
+``eco-bench``       The same frozen-case check, then the patched bench on
+                    every entry of the patched design.json, closing with
+                    ``N passed, M failed``
+=================== ==========================================================
+
+``eco-model-check`` and ``eco-bench`` redo ``eco-src`` when the patch or a
+frozen source is newer than the copy. The copy keeps its own build folder,
+so the bench is compiled again only for changed sources.
+
+4. Tests
+========
+
+None of the frozen cases writes RUN_SCALE, so on the late revision they run
+with k at reset. The late model reproduces all of them bit for bit, and the
+twelve base runs must pass on them unchanged. The late cases and the findings
+of the design review that wait for the late revision are covered as given
+below.
+
+======= ================================= ====================================================
+Finding Run                               Check
+======= ================================= ====================================================
+R13     every base run, late_scale        Frozen labels and descriptors with k at reset.
+                                          RUN_SCALE reads 15 after reset. The first sector of
+                                          late_scale breaks the wall in every column.
+S3      tables, late_scale                RUN_BREAK writes of 0 and 0xFFF00032 leave
+                                          RUN_SCALE at 15 and at 5, and RUN_SCALE writes leave
+                                          RUN_BREAK. late_scale writes RUN_BREAK after
+                                          RUN_SCALE = 5 before its commit.
+S6      late_config                       T0 and k are committed together during the label
+                                          pass of sector 200 while sector 201 is open. Sector
+                                          201 must keep the old pair and sector 202 take the
+                                          new one. The commit must end within the 1,024
+                                          label beats of sector 200.
+R/W     tables, reset_ahb, reset_both     RUN_SCALE reset value, writable bits [3:0] and
+                                          reserved bits, also after hresetn
+======= ================================= ====================================================
+
+The late cases hold the scenes below.
+
+=========== ======= =========================================================================
+Case        Sectors Scenes
+=========== ======= =========================================================================
+late_scale  6       A pedestrian at 10 m before a wall at 30 m that steps 80 cm a column,
+                    with k at reset, 5 and 0 (the pedestrian joins the wall only at 0), and
+                    again after a write of 15. Steps of T0 + 1 at 400 m continue with k =
+                    15 and break at 300 m. From 32,767 to 32,823 runs continue and break in
+                    turn. T0 = 40,000 with k = 0 needs the 17th bit of the threshold.
+late_config 3       Blocks whose steps continue only with T0 = 55 and k = 5, so a sector that
+                    takes T0 of one commit and k of another changes its labels
+=========== ======= =========================================================================
+
+5. Results
+==========
+
+``make eco-bench`` passes all 15 runs of the patched design.json in Verilator,
+and ``make eco-model-check`` passes with 8 of 8 frozen cases reproduced. The
+runs are listed below, with the times of one run on this machine.
+
+=========================================== ======== ====================================
+Run                                         Time (s) Result
+=========================================== ======== ====================================
+workload                                    0.57     pass, 329 cycles a column (base 329)
+review_scenes                               0.65     pass
+overflow                                    0.28     pass
+malformed                                   0.41     pass
+config                                      0.45     pass
+degenerate                                  0.30     pass
+backpressure, seed 7                        0.19     pass
+tables, seed 11                             0.23     pass
+reset_core                                  0.29     pass
+reset_ahb                                   0.13     pass
+reset_both, seed 3, random start            1.10     pass
+backpressure, review_scenes, seed 5         0.54     pass
+late_scale                                  0.24     pass
+late_config                                 0.09     pass, commit at label beats 566 to 584
+backpressure, late_scale, seed 13           0.31     pass
+=========================================== ======== ====================================
+
+6. Faults seen
+==============
+
+Each new check was run once on a faulty copy of the late revision, and each
+failed. The faults and the first failing line are given below.
+
+=========================================== ====================================================
+Fault                                       Failing check and line
+=========================================== ====================================================
+Hunk 3 moved by three lines                 ``make eco-src``: ``Hunk #3 succeeded at 427 (offset
+                                            -3 lines).`` then ``eco-src: the patch does not
+                                            apply cleanly``
+A context line of hunk 3 changed            ``make eco-src``: ``1 out of 3 hunks FAILED`` then
+                                            ``eco-src: the patch does not apply``
+Model with k resetting to 0                 ``make eco-model-check``: ``eco: 0 of 8 frozen cases
+                                            reproduced by the late model``
+Model that ignores k                        ``check_model.py``: ``FAIL  range-scaled run break``,
+                                            ``k = 5: largest wall cluster 0.15 of the wall``
+k read from the core shadow, not the bank   late_config: ``lbl case late_config beat 1152
+                                            (sector 1): expected ... 0x70d08020001, got ...
+                                            0x70d08020003``
+k resetting to 0 in the RTL                 workload: ``lbl case workload beat 1330 (sector 1)``,
+                                            review_scenes at beat 1258, tables: ``reset value:
+                                            register 0x090 expected 0x0000000f got
+                                            0x00000000``, late_scale: ``RUN_SCALE after reset``
+Commit 4,000 idle cycles after sector 201   late_config: ``commit ended at label beat 2048,
+                                            outside the first label pass (1 to 1023)``
+RUN_BREAK[19:16] also written into k        tables: ``RUN_SCALE after a RUN_BREAK write of 0:
+                                            register 0x090 expected 0x00000005 got
+                                            0x00000000``, late_scale: ``lbl case late_scale
+                                            beat 200 (sector 0)``
+Threshold wrapped to 16 bits                late_scale: ``lbl case late_scale beat 4224
+                                            (sector 4): expected ... 0x800008020001, got ...
+                                            0x800008020003``
+=========================================== ====================================================
+
+7. Open points
+==============
+
+Flat synthesis of the late revision, with the frozen synthesis script and
+with ideal clocks before any repair, gives the figures below against the
+frozen RTL synthesized the same way.
+
+=================================================== ============ ============
+Figure                                              Base         Late
+=================================================== ============ ============
+Registers                                           17,690       17,714
+Cells                                               100,476      97,750
+Setup slack to decide_match                         252.6 ps     271.9 ps
+Setup slack into the window flops (state_high)      5.6 ps       -79.3 ps
+=================================================== ============ ============
+
+The register count grows by the 24 flops of the plan. The cell counts of two
+whole synthesis runs differ by more than the change, so they give no estimate
+of its size. The ring-state read to decide_match is unchanged, as intended.
+The window stage, from the run former's class stage to state_low and
+state_high, is the stage that the shifter and the adder join. It met with
+5.6 ps in the base estimate and misses by 79.3 ps in the late one, on a path
+from run_scale through the shifter and both adders. The routed base was not
+reported on this stage. The layout ECO must time it at SS, and if it fails
+there, the shift has to move one stage earlier (the range of each return
+shifted in the height stage and selected with class_range), which costs a
+second shifter and 16 flops against the 250-cell limit.
