@@ -11,6 +11,7 @@ include tb/bench.mk
 include model/model.mk
 include tools/checks_sim.mk
 include eco/eco.mk
+include eco/layout.mk
 
 # ============================================================================
 # Sign-off

@@ -1,0 +1,89 @@
+# ============================================================================
+# eco_layout.tcl
+# Late revision on the routed base layout
+# ============================================================================
+
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+read_db $::env(FLOW_IN)
+source $flow_dir/read_corners.tcl
+source $flow_dir/read_modes.tcl
+set ::clock_tree_built 1
+read_modes
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+set_dont_touch [get_cells $port_buffers_kept]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+proc logic_cells {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} { incr count }
+    }
+    return $count
+}
+set before [logic_cells $block]
+
+# ============================================================================
+# New netlist
+# ============================================================================
+
+# Fillers come out so that the new cells find sites next to the logic they
+# join. The routed wires of every other net stay.
+remove_fillers
+
+foreach {layers share} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
+
+# The layout tool's own netlist update keeps every cell and wire that still
+# serves and places and globally routes the rest. Repair stays off, because it
+# resizes and buffers far beyond the change, and every added or moved cell
+# counts against the late revision's limit.
+source [file join [file dirname [info script]] .. tools eco_update.tcl]
+
+estimate_parasitics -global_routing
+puts [format "eco global routes: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# ============================================================================
+# New registers on the clock tree
+# ============================================================================
+
+# Every new register must hang from a leaf of the existing tree, so the tree
+# keeps its buffers and only gains sinks.
+set file [open $::env(FLOW_NEW_REGISTERS)]
+set registers [lmap line [split [read $file] \n] { expr {[lindex $line 0] eq "new" ? [lindex $line 1] : [continue]} }]
+close $file
+foreach name $registers {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "new register $name is not in the layout"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0]
+    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} {
+        error "new register $name takes its clock from [$net getName], not from a leaf of the tree"
+    }
+    puts "eco: $name on [$net getName]"
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer    $route_top_layer \
+    -droute_end_iter      $route_iterations \
+    -or_seed              $route_seed \
+    -output_drc           $::env(FLOW_REPORTS)/eco_route_drc.rpt \
+    -verbose 1
+
+puts "eco: [logic_cells $block] cells without fillers, [expr {[logic_cells $block] - $before}] more than the base layout"
+write_db $::env(FLOW_OUT)
