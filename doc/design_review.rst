@@ -58,7 +58,10 @@ R12  The solver cannot finish four bands in 96    medium   Sums are normalized t
      cycles                                                solve; the gap is budgeted at 160 cycles         (SOLVE_GAP_MAX),
                                                                                                             degenerate
 R13  k resetting to zero would join a near        medium   k resets to 15, which gives the base rule below  late revision's
-     object to the wall behind it                          327.68 m                                         bench, k at reset
+     object to the wall behind it                          327.68 m                                         bench, base runs
+                                                                                                            with k at reset
+                                                                                                            on the frozen
+                                                                                                            cases, late_scale
 ==== ============================================ ======== ================================================ =====================
 
 3. Second review
@@ -75,14 +78,14 @@ S2   Linking lower roots under higher ones         high     Unions link by rank,
      builds a 128-deep chain, so later columns              to seven links                                   scene), workload
      need 8,128 reads each
 S3   Software that writes RUN_BREAK sets k to 0    high     k gets its own register, RUN_SCALE, which the    late revision's
-     in the late revision                                   base reserves and ignores on writes              bench
+     in the late revision                                   base reserves and ignores on writes              bench, tables
 S4   A lost packet leaves another sector's points  high     A sector closes when its sensor or sector        malformed
      in the bank                                            changes, and every missing position is written
                                                             as no return
 S5   The asynchronous reset reaches the stream     high     The reset synchronizer is two plain flops, so    reset_core
      handshakes inside the receiver's setup window          assertion and release both follow core_clk
 S6   The late change has no per-bank copy of k,    medium   k is part of the configuration copied per bank   late revision's
-     so a sector mixes two configurations                                                                    bench
+     so a sector mixes two configurations                                                                    bench, late_config
 ==== ============================================= ======== ================================================ ====================
 
 4. Open points
