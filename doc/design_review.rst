@@ -15,7 +15,7 @@ requirements and the plan, and a second time later from the same material.
 Each finding below was shown with a concrete failing case. The fix is now part
 of the specification (the Tortosa-PCS plan and interface documents), and every
 finding names the bench run or layout run that covers it. Bench runs are the
-``+test=`` names of the testbench (tb/README.rst).
+``+test=`` names of the top-level testbench (Top-level testbench, section 3).
 
 2. First review
 ===============
