@@ -18,12 +18,15 @@ RUN_BREAK never changes it. k is committed with the rest of the
 configuration and copied per bank with T0 when a sector opens.
 
 The threshold is an unsigned 17-bit sum, at most 131,070, and is never
-truncated. The run former forms the window R - T to R + T in the stage ahead
-of the ring-state read, as the base does for T = T0, so the shifter and the
-adder add nothing between the ring-state read data and the decision flop
-(decide_match). The specification of the change is in the patched copies of
-the Tortosa-PCS plan (sections 5.2, 5.4 and 8) and the Tortosa-PCS interface
-(section 3).
+truncated. The run former shifts the range of each return by k in the stage
+that forms class_range, and registers the scaled range of the selected return
+beside it (class_scaled). The window stage then forms both bounds, R - T0 - S
+and R + T0 + S, as sums of three terms, in the stage ahead of the ring-state
+read as the base does for T = T0. Nothing is added between the ring-state
+read data and the decision flop (decide_match). k is the first member of the
+configuration structure, so no register bit of the base changes its place.
+The specification of the change is in the patched copies of the Tortosa-PCS
+plan (sections 5.2, 5.4 and 8) and the Tortosa-PCS interface (section 3).
 
 The frozen design stays as it is, and the late revision exists only as
 ``late_change.patch``, a unified diff for ``patch -p1`` against the frozen
@@ -38,18 +41,18 @@ removes them.
 ============================ ===== ======= ==================================================
 File                         Added Removed Change
 ============================ ===== ======= ==================================================
-rtl/pcs_pkg.sv               2     0       run_scale field and its reset value of 15
+rtl/pcs_pkg.sv               2     0       run_scale as the first field, reset value 15
 rtl/pcs_ahb_regs.sv          5     0       RUN_SCALE at 0x090, written and read
-rtl/pcs_run_former.sv        6     4       k latched with T0, threshold T0 + (R >> k)
+rtl/pcs_run_former.sv        18    7       k latched with T0, class_scaled, three-term bounds
 rtl/pcs_ingest.sv            4     3       run_scale added to the unused fields of the fill
 model/pcs_model.py           10    4       RUN_SCALE register and the scaled threshold
-model/gen_cases.py           116   1       cases late_scale and late_config
+model/gen_cases.py           133   1       cases late_scale and late_config
 model/check_model.py         30    0       pedestrian and wall at k = 15, 5 and 0
 tb/pcs_tb_pkg.sv             1     1       RUN_SCALE as RW, reset 0x0000000F, mask 0xF
 tb/pcs_tb.sv                 50    2       runs late_scale and late_config, RUN_SCALE writes
 tb/unit/pcs_control_tb.sv    2     3       RUN_SCALE in the configuration image
 tb/README.rst                12    1       runs and review coverage
-doc/plan.rst                 34    20      continuation tests and section 8
+doc/plan.rst                 39    20      continuation tests and section 8
 doc/interface.rst            9     4       RUN_SCALE row and text
 design.json                  4     1       three bench entries
 ============================ ===== ======= ==================================================
@@ -119,11 +122,13 @@ The late cases hold the scenes below.
 =========== ======= =========================================================================
 Case        Sectors Scenes
 =========== ======= =========================================================================
-late_scale  6       A pedestrian at 10 m before a wall at 30 m that steps 80 cm a column,
+late_scale  7       A pedestrian at 10 m before a wall at 30 m that steps 80 cm a column,
                     with k at reset, 5 and 0 (the pedestrian joins the wall only at 0), and
                     again after a write of 15. Steps of T0 + 1 at 400 m continue with k =
                     15 and break at 300 m. From 32,767 to 32,823 runs continue and break in
-                    turn. T0 = 40,000 with k = 0 needs the 17th bit of the threshold.
+                    turn. T0 = 40,000 with k = 0 needs the 17th bit of the threshold. Blocks
+                    on the second return alone continue only with that return's range
+                    scaled.
 late_config 3       Blocks whose steps continue only with T0 = 55 and k = 5, so a sector that
                     takes T0 of one commit and k of another changes its labels
 =========== ======= =========================================================================
@@ -189,32 +194,34 @@ RUN_BREAK[19:16] also written into k        tables: ``RUN_SCALE after a RUN_BREA
 Threshold wrapped to 16 bits                late_scale: ``lbl case late_scale beat 4224
                                             (sector 4): expected ... 0x800008020001, got ...
                                             0x800008020003``
+class_scaled always from the first return   late_scale: ``lbl case late_scale beat 5248
+                                            (sector 5): expected ... 0x8000000008080100, got
+                                            ... 0x8000000008080300``
 =========================================== ====================================================
 
 7. Open points
 ==============
 
-Flat synthesis of the late revision, with the frozen synthesis script and
-with ideal clocks before any repair, gives the figures below against the
-frozen RTL synthesized the same way.
+The layout trial of ``make eco-layout`` on the routed base gives the figures
+below for the committed patch. The trials that led to it are recorded in
+"Run record: second trial of the late ECO".
 
-=================================================== ============ ============
-Figure                                              Base         Late
-=================================================== ============ ============
-Registers                                           17,690       17,714
-Cells                                               100,476      97,750
-Setup slack to decide_match                         252.6 ps     271.9 ps
-Setup slack into the window flops (state_high)      5.6 ps       -79.3 ps
-=================================================== ============ ============
+============================================ ===========
+Figure                                       Late
+============================================ ===========
+New registers                                40
+Cells added, removed                         479, 127
+Base cells moved                             65
+Setup WNS, global routes, SS                 -621.7 ps
+Hold WNS, global routes                      +9.3 ps
+Router violations, first, last               264, 0
+============================================ ===========
 
-The register count grows by the 24 flops of the plan. The cell counts of two
-whole synthesis runs differ by more than the change, so they give no estimate
-of its size. The ring-state read to decide_match is unchanged, as intended.
-The window stage, from the run former's class stage to state_low and
-state_high, is the stage that the shifter and the adder join. It met with
-5.6 ps in the base estimate and misses by 79.3 ps in the late one, on a path
-from run_scale through the shifter and both adders. The routed base was not
-reported on this stage. The layout ECO must time it at SS, and if it fails
-there, the shift has to move one stage earlier (the range of each return
-shifted in the height stage and selected with class_range), which costs a
-second shifter and 16 flops against the 250-cell limit.
+The late revision misses the limit of 250 cells added or moved, and it misses
+setup without repair. The worst paths are not in the change. Synthesis of the
+whole design builds the two compares against the merge threshold
+(height_close and decide_below) anew, and the update takes about 165 gates
+for them. The window bounds miss by 109.3 ps and class_scaled by 195.6 ps
+after routing. The netlist that the layout takes must keep the base's gates
+outside the change, so the new logic has to be added to the base netlist
+instead of synthesizing the whole design again.

@@ -72,7 +72,7 @@
  
  5.5 Fold
  --------
-@@ -429,20 +429,34 @@
+@@ -429,20 +429,39 @@
  8. Late change
  ==============
  
@@ -108,16 +108,21 @@
 +
 +The run former forms the window from R - T to R + T, clamped to 0 and 65,535,
 +in the stage before the ring-state read, as the base does with T = T0. The
-+shift and the added adder sit in that stage, which holds only the bank's
-+settings and the selected range, so the path from the ring-state read data to
-+the decision is the same as in the base. That path keeps 294.5 ps of setup
-+slack at SS in the routed base.
++scaled range R >> k is formed a stage earlier, beside the ground test, for
++both returns of the word, and the one that the ground test selects is
++registered with R. Each bound of the window is then one sum of three terms
++(R, T0 and R >> k), so the window stage gains one carry-save layer and no
++shifter. The path from the ring-state read data to the decision is the same
++as in the base. That path keeps 294.5 ps of setup slack at SS in the routed
++base.
 +
 +The change adds four register bits on hclk, four in the held commit data,
-+four in the core shadow, four in each bank's copy and four in the run former,
-+24 flops in all, with a 16-bit shifter and a 17-bit adder. The new flops are
-+clocked like their neighbours in the same structures, so no clock gate is
-+added.
++four in the core shadow, four in each bank's copy, four in the run former and
++16 for the selected scaled range, 40 flops in all, with two 16-bit shifters
++and a carry-save layer on each bound. k is the first member of the
++configuration structure, so no register bit of the base changes its place.
++The new flops are clocked like their neighbours in the same structures, so no
++clock gate is added.
  
  9. Floorplan
  ============
@@ -178,7 +183,7 @@
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / "tests" / "cases"
-@@ -853,6 +853,116 @@
+@@ -853,6 +853,133 @@
      return settings, body
  
  
@@ -201,6 +206,17 @@
 +        for column in range(8):
 +            ranges[column] += [odd if column % 2 else even] * rings
 +    return range_frame(ranges)
++
++
++def second_return_frame(blocks):
++    # As block_frame, with each range on the second return and none on the
++    # first, so the run point of every ring is its second return
++    first = block_frame(blocks)
++    frame = Frame()
++    for column in range(8):
++        for ring in range(128):
++            frame.set(column, ring, 1, first.ranges[column][2 * ring], first.intensity[column][2 * ring])
++    return frame
 +
 +
 +def far_settings(run_break, run_scale):
@@ -253,6 +269,12 @@
 +    body.commit()
 +    body.sector(5, 101, block_frame([(64, 65000, 40000), (64, 100, 65535)]))
 +
++    # Steps of 100 at 30 m and 70 at 10 m on the second return alone
++    # continue only with its own range scaled, and break with T0 = 55 alone.
++    body.configure(far_settings(55, 5))
++    body.commit()
++    body.sector(5, 102, second_return_frame([(64, 3000, 3100), (64, 1000, 1070)]))
++
 +    # Back to k = 15 by a write of the reset value
 +    body.configure(base_settings() | {RUN_SCALE: 15})
 +    body.commit()
@@ -295,7 +317,7 @@
  def case_bp():
      body = Stimulus()
      random_sectors(body, 77, [(0, 10, "street"), (3, 11, "trees"), (6, 12, "parking"), (0, 11, "street")])
-@@ -883,6 +993,11 @@
+@@ -883,6 +1010,11 @@
       "Bands of 0 to 3 points, points on a line, fits without seed points and a sector without any return."),
      ("bp", case_bp, "Four urban sectors for backpressure on both output streams."),
      ("short", case_short, "Three urban sectors for the reset tests."),
@@ -418,22 +440,22 @@
    // ==========================================================================
 --- a/rtl/pcs_pkg.sv
 +++ b/rtl/pcs_pkg.sv
-@@ -29,6 +29,7 @@
+@@ -27,6 +27,7 @@
+ 
+   // Configuration, as committed from hclk and copied per bank
    typedef struct packed {
++    logic [3:0]         run_scale;
      plane_t [3:0]       default_plane;
      logic [15:0]        merge_thresh;
-+    logic [3:0]         run_scale;
      logic [15:0]        run_break;
-     logic [15:0]        ground_thresh;
-     logic [15:0]        resid_thresh;
-@@ -43,6 +44,7 @@
+@@ -41,6 +42,7 @@
+ 
+   // Configuration reset values, as the register table
    localparam pcs_cfg_t CFG_RESET = '{
++    run_scale     : 4'd15,
      default_plane : '0,
      merge_thresh  : 16'd50,
-+    run_scale     : 4'd15,
      run_break     : 16'd50,
-     ground_thresh : 16'd20,
-     resid_thresh  : 16'd20,
 --- a/rtl/pcs_run_former.sv
 +++ b/rtl/pcs_run_former.sv
 @@ -62,6 +62,7 @@
@@ -452,7 +474,53 @@
        merge_thresh    <= lbl_cfg.merge_thresh;
        band_edge       <= lbl_cfg.band_edge;
        fit             <= lbl_fit;
-@@ -425,10 +427,10 @@
+@@ -316,6 +318,7 @@
+   logic [1:0]         class_use;
+   logic               class_selected;
+   logic [15:0]        class_range;
++  logic [15:0]        class_scaled;
+   logic [1:0]         class_points;
+   logic [1:0]         class_ground;
+   logic               class_unclustered;
+@@ -324,6 +327,7 @@
+   logic [1:0]         point_ground;
+   logic [1:0]         point_obstacle;
+   logic [1:0]         point_use;
++  logic [1:0][15:0]   point_scaled;
+   logic signed [19:0] ground_limit;
+   logic [95:0]        both_box;
+ 
+@@ -349,6 +353,13 @@
+     point_use[1] = point_obstacle[1] && (!point_obstacle[0] || height_close);
+   end
+ 
++  // Scaled range of each return, ahead of the select, so the window stage
++  // adds it without a shifter in front of its adders
++  always_comb begin
++    for (int i = 0; i < 2; i++)
++      point_scaled[i] = height_point[i][63:48] >> run_scale;
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n)
+       class_valid <= 1'b0;
+@@ -363,6 +374,7 @@
+       class_selected    <= point_obstacle != 2'b00;
+       class_range       <= point_obstacle[0] ? height_point[0][63:48] :
+                            point_obstacle[1] ? height_point[1][63:48] : 16'd0;
++      class_scaled      <= point_obstacle[0] ? point_scaled[0] : point_scaled[1];
+       class_points      <= 2'(point_use[0]) + 2'(point_use[1]);
+       class_ground      <= point_ground;
+       class_unclustered <= point_obstacle[0] && point_obstacle[1] && !height_close;
+@@ -413,7 +425,6 @@
+   logic [63:0]        ring_read_data; // bits 31:25 of each half are spare
+   /* verilator lint_on UNUSEDSIGNAL */
+   logic [7:0]         ring_label;
+-  logic [16:0]        break_threshold;
+   logic [17:0]        break_low;
+   logic [17:0]        break_high;
+   logic [15:0]        state_low;
+@@ -425,12 +436,12 @@
  
    assign ring_label = state_word[0] ? ring_read_data[55:48] : ring_read_data[23:16];
  
@@ -460,13 +528,17 @@
 -  // read, so the read data meets only two comparators before decide_match.
 -  // The threshold may use only the point's own range and the bank's settings.
 -  assign break_threshold = 17'(run_break);
+-  assign break_low       = 18'(class_range) - 18'(break_threshold);
+-  assign break_high      = 18'(class_range) + 18'(break_threshold);
 +  // The window R - T to R + T, with T = T0 + (R >> k), is registered a stage
 +  // ahead of the ring-state read, so the read data meets only two comparators
-+  // before decide_match. T needs 17 bits and is never saturated.
-+  assign break_threshold = 17'(run_break) + 17'(class_range >> run_scale);
-   assign break_low       = 18'(class_range) - 18'(break_threshold);
-   assign break_high      = 18'(class_range) + 18'(break_threshold);
++  // before decide_match. Each bound is one sum of three terms, and T is never
++  // saturated.
++  assign break_low  = 18'(class_range) - 18'(run_break) - 18'(class_scaled);
++  assign break_high = 18'(class_range) + 18'(run_break) + 18'(class_scaled);
  
+   // Both rings of the read word are compared, and the ring is chosen after
+   // the compare, to keep the word select off the run break path.
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -103,7 +103,8 @@
@@ -484,8 +556,8 @@
                                read-back start in the first hclk cycle after the reset, and
                                every register shows its reset value.
 +late_scale     late_scale     RUN_SCALE reads 15 after reset, then every beat and register of
-+                              the range-scaled run break at k = 15, 5 and 0, near 327.68 m
-+                              and with a threshold above 65,535
++                              the range-scaled run break at k = 15, 5 and 0, near 327.68 m,
++                              with a threshold above 65,535 and on the second return alone
 +late_config    late_config    Every beat and register, with the commit of T0 and k required
 +                              to end within the first sector's 1,024 label beats
  reset_both     review_scenes  Both resets together for exactly 40 ns from a random start.
