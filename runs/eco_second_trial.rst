@@ -6,13 +6,13 @@ Run record: second trial of the late ECO
 ======
 
 The late change was redesigned for the layout and tried again with
-``make eco-layout`` on the routed base layout, which was not rebuilt. Each
-trial edited the patch through ``eco/make_patch.sh``, synthesized the patched
-copy with the base recipe and had the routed base take the new netlist with
-repair off. The committed patch passed ``make eco-bench`` with 15 of 15 runs,
-and its layout trial was run twice with the same figures. Two further copies (D1 and D2 below) are
-not the late function. They were laid out only to find where the added cells
-come from. No sign-off command was run.
+``make eco-layout`` on the routed base layout, which was not rebuilt. Each trial edited
+the patch through ``eco/make_patch.sh``, synthesized the patched copy with the
+base recipe and had the routed base take the new netlist with repair off. The
+committed patch passed ``make eco-bench`` with 15 of 15 runs, and its layout
+trial was run twice with the same figures. Three further copies (D1 to D3
+below) are not the late function. They were laid out only to find where the
+added cells come from. No sign-off command was run.
 
 2. Design
 =========
@@ -47,6 +47,7 @@ B     k first, shift in the window stage, two adders     444    133     42    -7
 3     Trial 1 with the shifter written as four stages    517    130     61    -590.8     +11.5
 D1    RUN_SCALE register only, run former unchanged      36     0       5     +24.0      +11.5
 D2    k added to the low bound, no shift                 150    6       28    -135.7     -0.3
+D3    Trial 2 with a fixed shift by 5, k unused          281    123     14    -683.1     +11.3
 ===== ================================================== ====== ======= ===== ========== ========
 
 Trial 1 is the committed patch. Its router started with 264 violations and
@@ -94,34 +95,34 @@ u_run_former.state_low[6]    +184.6 ps  -109.3 ps
 4. Diagnosis
 ============
 
-The largest part of every trial with a shifter lies outside the change. The
-two compares against the merge threshold (the returns of one word in the
-height stage, and the ring below in the decision stage) share 34 gates in
-the base netlist and 5 in every late netlist that holds a shifter, so the
+The largest part of every trial lies outside the change. The two compares
+against the merge threshold (the returns of one word in the height stage, and
+the ring below in the decision stage) share 34 gates in the base netlist and 5
+in every late netlist whose window takes a term made from the range, so the
 update takes about 165 new gates for them and removes about 110. Their paths
-then run through new cells placed beside kept ones and through a carry
-output that now drives six loads, and height_close misses by 540.1 ps. D2,
-which changes one bound without a shift, leaves both compares as they are,
-and so does D1. Synthesis keeps another of its own builds for every late
-revision than for the base (97,652 cells against 100,476 in trial 1), but D1
-comes out of the same kind of build and its update keeps every base gate
-outside the change.
+then run through new cells placed beside kept ones and through a carry output
+that now drives six loads, and height_close misses by 540.1 ps. D3 does the
+same with a fixed shift and no k at all. D2, which adds k itself to one bound,
+leaves both compares as they are, and so does D1. Synthesis keeps another of
+its own builds for every late revision than for the base (97,652 cells against
+100,476 in trial 1), but D1 comes out of the same kind of build and its update
+keeps every base gate outside the change.
 
 The window stage itself misses by 109.3 ps, 294 ps later than the base. The
 carry chain is about 95 ps longer, and the clamp takes about 200 ps more,
-because it now has to look at two bits above the 16-bit range, where the
-base needed only the carry out. In the class
-stage, synthesis selects the return before it shifts, so class_scaled waits
-for the ground test. Its select drives 21 loads through an INVx1 (177.8 ps)
-and class_scaled[0] misses by 195.6 ps. Writing the shifter as four explicit
-stages (trial 3) gained 30.9 ps on global routes and added 38 cells.
+because it now has to look at two bits above the 16-bit range, where the base
+needed only the carry out. In the class stage, synthesis selects the return
+before it shifts, so class_scaled waits for the ground test. Its select drives
+21 loads through an INVx1 (177.8 ps) and class_scaled[0] misses by 195.6 ps.
+Writing the shifter as four explicit stages (trial 3) gained 30.9 ps on global
+routes and added 38 cells.
 
-D1 and D2 set a floor for this flow. The register and its read cost 36
-cells, and k taken on to the run former with one changed bound costs 150
-added and 28 moved. With both bounds changed, about 220 of the 250 cells are
-spent before any shift, and a 16-bit shifter by itself takes about 60. No
-placement of the shift in the RTL fits that while synthesis builds the whole
-design again.
+D1 and D2 set a floor for this flow. The register and its read cost 36 cells,
+and k taken on to the run former with one changed bound costs 150 added and 28
+moved. With both bounds changed, about 220 of the 250 cells are spent before
+any shift, and a 16-bit shifter by itself takes about 60. D3 adds 169 cells to
+the compares with no shifter, so no placement of the shift in the RTL fits the
+limit while synthesis builds the whole design again.
 
 5. Open points
 ==============
