@@ -9,9 +9,9 @@
 
 POPPY_LIST := $(BENCH_DIR)/poppy.f
 
-.PHONY: bench-poppy
+.PHONY: bench-4state
 
-bench-poppy:
+bench-4state:
 	cd $(BENCH_ROOT) && mkdir -p $(BENCH_DIR) && \
 	    printf '%s\n' $(filter-out $(BENCH_MODELS),$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_FILES) > $(POPPY_LIST) && \
 	    BENCH_TIMEOUT_S=600 tb/run_bench.sh $(BENCH_DIR)/poppy_logs \

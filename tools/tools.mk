@@ -72,10 +72,10 @@ comma := ,
 # The placed netlist against the RTL that synthesis read.
 EQUIV_NETLIST ?= $(FLOW_DIR)/$(TOP)_placed.v
 
-eqcheck: $(FLOW_DIR)/6_detail_place.odb
+equivalence: $(FLOW_DIR)/6_detail_place.odb
 	$(eqcheck_recipe)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # ============================================================================
 # Versions
