@@ -41,7 +41,7 @@ step early make ci-early
 step floorplan make check-floorplan
 
 # Placed netlist against the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed:$failures"; exit 1; }
