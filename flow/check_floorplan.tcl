@@ -68,8 +68,10 @@ figure utilization   [format "%.2f %%" [expr {100 * $utilization}]]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     fail [format "utilization %.2f %% misses %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
-if {abs($core_width / $core_height - $core_aspect) > 0.01 * $core_aspect} {
-    fail [format "core aspect %.3f is not %.1f, long side east-west" [expr {$core_width / $core_height}] $core_aspect]
+set die_aspect_found [expr {double([$die dx]) / [$die dy]}]
+figure die_aspect [format "%.4f" $die_aspect_found]
+if {abs($die_aspect_found - $die_aspect) > $die_aspect_tolerance * $die_aspect} {
+    fail [format "die aspect %.4f is not %.1f, long side east-west" $die_aspect_found $die_aspect]
 }
 
 # ============================================================================

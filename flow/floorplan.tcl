@@ -66,27 +66,36 @@ set channels [llength [lsearch -all $macro_row channel]]
 
 # Each row has a tap every two tap distances and an endcap at both ends of
 # each piece: one piece above the macro row, one in each channel beside it.
-# The taps follow the outline, so the size is found twice.
+# The die is 3:2 and the core keeps core_margin inside it on every side, so
+# the die height h solves (1.5 h - 2 m) (h - 2 m) = core area. The taps
+# follow the outline, so the size is found twice.
 set tap_count 0
 for {set pass 0} {$pass < 2} {incr pass} {
     set total [expr {$cell_area * (1 + $placement_growth) + $macro_area + $tap_count * $tap_area}]
-    set core_height [expr {sqrt($total / $target_utilization / $core_aspect)}]
-    set core_width  [expr {$core_height * $core_aspect}]
+    set core_area [expr {$total / $target_utilization}]
+    set die_height [expr {(($die_aspect + 1) * $core_margin + sqrt(pow(($die_aspect - 1) * $core_margin, 2) + $die_aspect * $core_area)) / $die_aspect}]
+    set die_width  [expr {$die_height * $die_aspect}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    set core_width  [expr {$die_width - 2 * $core_margin}]
     set rows [expr {$core_height / $row_height}]
     set macro_rows [expr {$row_macro_height / $row_height}]
     set tap_count [expr {$rows * ceil($core_width / (2.0 * $tap_distance)) + 2 * ($rows - $macro_rows + $channels * $macro_rows)}]
 }
-set core_height [expr {round(ceil($core_height / $row_height)) * $row_height}]
-set core_width  [expr {round(ceil($core_width / $site_width)) * $site_width}]
+
+# The die goes to the database grid. The core starts core_margin from the
+# south-west corner on the row and site grid, and what is left of a row or a
+# site widens the north and east margins.
+set die_ux [expr {round($die_width * $dbu) / double($dbu)}]
+set die_uy [expr {round($die_height * $dbu) / double($dbu)}]
+set core_height [expr {floor(($die_uy - 2 * $core_margin) / $row_height + 1e-9) * $row_height}]
+set core_width  [expr {floor(($die_ux - 2 * $core_margin) / $site_width + 1e-9) * $site_width}]
 
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_margin + $core_width}]
 set core_uy [expr {$core_margin + $core_height}]
-set die_ux  [expr {$core_ux + $core_margin}]
-set die_uy  [expr {$core_uy + $core_margin}]
 
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" $cell_area $macro_area $die_ux $die_uy $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_ux $die_uy] \

@@ -17,7 +17,8 @@ set macro_masters          {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 set target_utilization     0.56
 set utilization_tolerance  0.01
 set placement_growth       0.04
-set core_aspect            1.5
+set die_aspect             1.5
+set die_aspect_tolerance   0.002
 set slvt_share_most        0.25
 set core_margin            2.16
 set tap_master             TAPCELL_ASAP7_75t_R
