@@ -3,6 +3,8 @@
 # Scan shift and reset checks in Poppy
 # ============================================================================
 
+# The late revision runs both checks on its own netlist and RTL, in folders
+# of its own, by setting the ?= variables below.
 CHECKS_DIR := build/checks_sim
 
 # ============================================================================
@@ -11,7 +13,7 @@ CHECKS_DIR := build/checks_sim
 
 SCAN_NETLIST ?= build/flow/final/pcs_top.v
 SCAN_CHAINS  ?= build/flow/reports/scan_chains.txt
-SCAN_DIR     := $(CHECKS_DIR)/scan
+SCAN_DIR     ?= $(CHECKS_DIR)/scan
 SCAN_MACROS  := models/fakeram_256x128.v models/fakeram7_256x32.v models/fakeregfile_64x64.v
 SCAN_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS   := $(wildcard $(SCAN_KIT)/asap7sc7p5t_*_RVT_TT_*.v $(SCAN_KIT)/empty.v)
@@ -44,15 +46,17 @@ scan-sim:
 # Four-state reset on the RTL
 # ============================================================================
 
-XCHECK_DIR := $(CHECKS_DIR)/reset
-XCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_DIR    ?= $(CHECKS_DIR)/reset
+XCHECK_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_MODELS ?= $(wildcard models/*.v)
+XCHECK_TB     ?= tb/reset/pcs_reset_xcheck_tb.sv
 
 .PHONY: reset-xcheck
 
 reset-xcheck:
 	@test -n "$(XCHECK_RTL)" || { echo "reset-xcheck: design.json lists no RTL"; exit 1; }
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(XCHECK_RTL) $(wildcard models/*.v) tb/reset/pcs_reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_TB) > $(XCHECK_DIR)/files.f
 	timeout 600 poppy sim -f $(XCHECK_DIR)/files.f --top pcs_reset_xcheck_tb --timescale 1ns/1ps --seed 1 \
 	    --build-threads 4 --cache $(XCHECK_DIR)/cache > $(XCHECK_DIR)/reset_xcheck.log 2>&1; \
 	    status=$$?; grep -v '^- ' $(XCHECK_DIR)/reset_xcheck.log; \
