@@ -225,3 +225,106 @@ for them. The window bounds miss by 109.3 ps and class_scaled by 195.6 ps
 after routing. The netlist that the layout takes must keep the base's gates
 outside the change, so the new logic has to be added to the base netlist
 instead of synthesizing the whole design again.
+
+8. Own layout checks
+====================
+
+The late layout is held to the base layout on the frozen items that the
+sign-off command cannot judge for it. Its frozen table compares wires only
+layer by layer, signal wires included, and its placement and clock tree items
+fail on any moved cell or added sink, while the late revision moves cells and
+adds registers to the tree.
+``checks.mk`` holds the targets below. Each reads the databases as they stand
+and never rebuilds them.
+
+===================== =======================================================
+Target                Action
+===================== =======================================================
+``eco-check-layout``  ``check_eco.tcl`` writes the special wiring, macros,
+                      chains and registers of each database as text, and
+                      ``check_eco.py`` compares the two and ends with
+                      ``ECO LAYOUT PASS`` or ``ECO LAYOUT FAIL``
+``eco-scan-sim``      The scan shift simulation on the late netlist with the
+                      late chain report, which the late layout stage must
+                      write in the base's format. A missing report fails.
+``eco-reset-xcheck``  The four-state reset check on the patched copy of the
+                      RTL, with its own testbench and models
+===================== =======================================================
+
+The base's leaf nets are the nets at the clock pins of its registers, so
+they include the leaves under the four clock gates. A new register is one
+that the late layout holds and the base does not. It must sit on a base leaf
+net with the same driver and clock port as in the base. Its SI must come from
+a scan flop output or a scan input, through buffers and inverters only, its
+SE from scan_en without inversion, and its output must reach exactly one SI
+or scan output. It must also lie on a chain traced from scan_out back to the
+scan_in of the same number, of the clock that the chain is given in the
+constraints. The checks were run on a copy of an earlier base layout and on
+the trial late layout made on it. They gave the figures below.
+
+============================================ ==================================
+Figure                                       Trial
+============================================ ==================================
+VDD shapes, vias, missing, added             71,243, 54,707, 0, 0
+VSS shapes, vias, missing, added             73,708, 56,798, 0, 0
+Macros, changed                              13, 0
+Registers base, late, new                    17,690, 17,730, 40
+Base leaf nets                               510
+New registers on base leaf nets              40 of 40
+New registers on scan chains                 40 of 40 (chains 4, 6, 12, 15
+                                             gain 12, 4, 16, 8)
+Scan chains passed, late netlist             16 of 16
+Unknown control outputs after reset, late    0
+============================================ ==================================
+
+Each check was run once on a faulty copy and failed. The copies were made of
+the trial layout, its netlist or the patched RTL, and the targets were run
+with ``ECO_LATE_LAYOUT``, ``ECO_LATE_NETLIST`` or ``ECO_SRC`` set to the
+copy. The faults and the failing lines are given below.
+
+===================== ============================ =====================================
+Check                 Fault                        Failing lines
+===================== ============================ =====================================
+Special wiring        First M5 strap of VDD        ``MISS not in the late layout: swire
+                      shortened by 0.54 um         VDD POWER ROUTED M5 251094 95088
+                                                   251214 121296 STRIPE 0``, the same
+                                                   with ``120756`` as not in the base,
+                                                   ``ECO LAYOUT FAIL``
+Macros                Ring-state macro moved       ``MISS macro
+                      1.08 um east                 u_run_former.u_ring_state.u_macro: x
+                                                   244674 in the base, 245754 in the
+                                                   late layout``, ``macros base 13, late
+                                                   13, changed 1``
+New register clock    run_scale[0] clocked by a    ``MISS
+                      new buffer on its leaf net   u_run_former.run_scale\[0\]$_DFFE_PP_
+                                                   is clocked by clknet_late_fresh,
+                                                   which clocks no base register``,
+                                                   ``new registers on base leaf nets 39
+                                                   of 40``
+New register chain    run_scale[1] taken off its   ``MISS ... SI comes from
+                      chain, its SI on its D net   cell:_137502__eco18891/Y``, ``its
+                                                   output reaches 0 scan inputs or scan
+                                                   outputs``, ``it lies on no chain
+                                                   traced from a scan output``, ``new
+                                                   registers on scan chains 39 of 40``
+Scan shift            Late netlist with            ``chain 6 core_clk length 1162 seen
+                      run_scale[2] shifting from   1161 inverting mismatches 574 FAIL``,
+                      run_scale[0]                 ``SCAN FAIL 1 of 16 chains shift
+                                                   wrongly``
+Scan shift            No late chain report         ``eco-scan-sim: chain report
+                                                   build/eco/flow/reports/scan_chains.txt
+                                                   not found, the late layout stage must
+                                                   write it``
+Reset                 Patched copy without the     ``irq unknown in 1 of 623 samples,
+                      reset of irq_q               first at 40.000 ns``, ``XCHECK FAIL 1
+                                                   of 6 control outputs unknown after
+                                                   reset``
+===================== ============================ =====================================
+
+The late layout stage does not write its chain report yet, so
+``eco-scan-sim`` fails on the present tree. The passing run above took a
+report traced from the trial netlist, which gave the base's own report line
+for line when traced from the base netlist. The layout check does not time
+the new sinks, which the sign-off's timing does, and the reset check watches
+the six control outputs only, so the reset value of RUN_SCALE rests on the
+bench.
