@@ -359,6 +359,59 @@ figure scan_flops "[dict size $covered] of [dict size $domains]"
 if {$missed} { fail "$missed scan flops are on no chain" }
 
 # ============================================================================
+# Room for the late change
+# ============================================================================
+
+# The late change adds its cells beside the run former's class, window and
+# decision registers, next to the ring-state macro. The window is their
+# outline grown by eco_room_margin, and fillers count as free sites.
+set room_lx 1e18
+set room_ly 1e18
+set room_ux -1e18
+set room_uy -1e18
+foreach inst [$block getInsts] {
+    if {![regexp $eco_room_registers [$inst getName]]} continue
+    set box [$inst getBBox]
+    set room_lx [expr {min($room_lx, [$box xMin])}]
+    set room_ly [expr {min($room_ly, [$box yMin])}]
+    set room_ux [expr {max($room_ux, [$box xMax])}]
+    set room_uy [expr {max($room_uy, [$box yMax])}]
+}
+
+proc overlap {box lx ly ux uy} {
+    set width  [expr {min([$box xMax], $ux) - max([$box xMin], $lx)}]
+    set height [expr {min([$box yMax], $uy) - max([$box yMin], $ly)}]
+    expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+
+if {$room_lx > $room_ux} {
+    fail "no register matches $eco_room_registers"
+} else {
+    set grow [expr {round($eco_room_margin * $dbu)}]
+    set room_lx [expr {max($room_lx - $grow, [$core xMin])}]
+    set room_ly [expr {max($room_ly - $grow, [$core yMin])}]
+    set room_ux [expr {min($room_ux + $grow, [$core xMax])}]
+    set room_uy [expr {min($room_uy + $grow, [$core yMax])}]
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set row_area [expr {$row_area + [overlap [$row getBBox] $room_lx $room_ly $room_ux $room_uy]}]
+    }
+    set taken 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
+        set taken [expr {$taken + [overlap [$inst getBBox] $room_lx $room_ly $room_ux $room_uy]}]
+    }
+    set room_free [expr {$row_area > 0 ? 1 - $taken / $row_area : 0.0}]
+    figure eco_room_window_um [format "%.3f %.3f %.3f %.3f" [expr {$room_lx / $dbu}] [expr {$room_ly / $dbu}] \
+        [expr {$room_ux / $dbu}] [expr {$room_uy / $dbu}]]
+    figure eco_room_free [format "%.2f %% of %.1f um2 of rows" [expr {100 * $room_free}] [expr {$row_area / $dbu / $dbu}]]
+    if {$room_free < $eco_room_least} {
+        fail [format "the late change's window has %.2f %% free sites, under %.0f %%" [expr {100 * $room_free}] [expr {100 * $eco_room_least}]]
+    }
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 

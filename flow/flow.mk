@@ -166,6 +166,16 @@ $(FLOW_DIR)/$(TOP).png: $(FLOW_DIR)/picture.stamp
 	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
 	python3 flow/layout_picture.py $(FLOW_DIR)/$(TOP)_full.png $@ $(PICTURE_WIDTH)
 
+# The late change's window, as the routed floorplan check measured it
+$(FLOW_DIR)/eco_room.png: $(FINAL_DIR)/$(TOP).odb flow/layout_picture.tcl
+	$(MAKE) check-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/eco_room_full.png \
+	PICTURE_AREA="$$(awk '$$1 == "eco_room_window_um" {print $$2, $$3, $$4, $$5}' $(FLOW_LOGS)/check_final.log)" \
+	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_LOGS)/eco_room_picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco_room_picture.log; exit 1; }
+	python3 flow/layout_picture.py $(FLOW_DIR)/eco_room_full.png $@ $(PICTURE_WIDTH)
+
+eco-room-picture: $(FLOW_DIR)/eco_room.png
+
 $(FLOW_REPORTS)/summary.rpt: $(FLOW_DIR)/report_timing.stamp
 	FLOW_IN=$(FLOW_DIR)/6_detail_place.odb FLOW_SDC=$(FLOW_SDC) \
 	    $(call layout_stage,flow/report_timing.tcl,report_timing)
@@ -235,5 +245,5 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place cts route gds picture final routed-timing clocks ci-flow ci-early check-floorplan check-final signoff-early FORCE
+.PHONY: synth floorplan place cts route gds picture eco-room-picture final routed-timing clocks ci-flow ci-early check-floorplan check-final signoff-early FORCE
 .DELETE_ON_ERROR:

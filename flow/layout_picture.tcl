@@ -16,7 +16,12 @@ read_def $env(PICTURE_DEF)
 
 # Cells are drawn only above a few pixels each, so the picture is taken at
 # 0.15 um a pixel and scaled down afterwards.
-save_image -resolution 0.15 \
+# PICTURE_AREA, when given, draws only that window (x1 y1 x2 y2 in um).
+set area {}
+if {[info exists env(PICTURE_AREA)] && $env(PICTURE_AREA) ne ""} {
+    set area [list -area $env(PICTURE_AREA)]
+}
+save_image -resolution 0.15 {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M5 false} \

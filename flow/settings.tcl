@@ -26,6 +26,12 @@ set tap_distance           25
 set macro_halo             1.08
 set channel_least          6.0
 
+# Free sites kept for the late change around the run former's class, window
+# and decision registers
+set eco_room_registers     {^u_run_former\.(class|state|decide)_}
+set eco_room_margin        5.0
+set eco_room_least         0.08
+
 # South row, west to east. Each macro is followed by a channel that its pins
 # face, or by the back of the next macro.
 set macro_row {
