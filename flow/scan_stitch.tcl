@@ -53,13 +53,17 @@ foreach {clock numbers} $scan_chain_clocks {
     set taken 0
     set slice {}
     set slices {}
+    # A slice ends before the unit that would take it further past its share
+    # than it stands short, so a synchronizer pair never tips the balance.
     foreach unit $units {
-        lappend slice $unit
-        incr taken [llength [lindex $unit 2]]
-        if {$taken >= $per_chain * ([llength $slices] + 1) && [llength $slices] < [llength $numbers] - 1} {
+        set size [llength [lindex $unit 2]]
+        set share [expr {$per_chain * ([llength $slices] + 1)}]
+        if {[llength $slice] && [llength $slices] < [llength $numbers] - 1 && $taken + $size - $share > $share - $taken} {
             lappend slices $slice
             set slice {}
         }
+        lappend slice $unit
+        incr taken $size
     }
     lappend slices $slice
 
