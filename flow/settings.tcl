@@ -173,7 +173,7 @@ set route_seed             1
 
 # Plain fillers, the widest first, in both flavours, because a gap's filler
 # must match the implant of the cells beside it.
-set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells           [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ============================================================================
 # Timing

@@ -12,7 +12,7 @@ import sys
 import pya
 
 TOP = "pcs_top"
-VTS = ["R", "L"]
+VTS = os.environ.get("FLOW_VTS", "R L").split()
 MACROS = ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_64x64"]
 
 # The kit has no layout of its SRAM models, so these stay empty instances.
