@@ -8,6 +8,14 @@ source $flow_dir/settings.tcl
 set_thread_count $thread_count
 
 read_db $::env(FLOW_IN)
+
+# The base reads only its own flavours, so the others of the late revision
+# join the database here.
+foreach vt $vt_flavours {
+    if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$vt] eq "NULL"} {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+}
 source $flow_dir/read_corners.tcl
 source $flow_dir/read_modes.tcl
 set ::clock_tree_built 1
@@ -40,11 +48,39 @@ foreach {layers share} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $share
 }
 
-# The layout tool's own netlist update keeps every cell and wire that still
-# serves and places and globally routes the rest. Repair stays off, because it
-# resizes and buffers far beyond the change, and every added or moved cell
-# counts against the late revision's limit.
+# Every base cell is locked while the netlist changes, so the new cells take
+# free sites and no base cell moves. The layout tool's own netlist update
+# keeps every cell and wire that still serves and places and globally routes
+# the rest. Repair stays off, because it resizes and buffers far beyond the
+# change, and every added, moved or resized cell counts against the late
+# revision's limit.
+set base_cells {}
+foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    dict set base_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $status]
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 source [file join [file dirname [info script]] .. tools eco_update.tcl]
+
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $base_cells $name] location master status
+    if {[$inst getLocation] ne $location} { incr moved }
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    $inst setPlacementStatus $status
+}
+set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - $added)}]
+puts "eco cells: added $added, removed $removed, moved $moved, resized $resized"
 
 estimate_parasitics -global_routing
 puts [format "eco global routes: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \

@@ -72,7 +72,7 @@
  
  5.5 Fold
  --------
-@@ -429,20 +429,39 @@
+@@ -429,20 +429,43 @@
  8. Late change
  ==============
  
@@ -108,24 +108,139 @@
 +
 +The run former forms the window from R - T to R + T, clamped to 0 and 65,535,
 +in the stage before the ring-state read, as the base does with T = T0. The
-+scaled range R >> k is formed a stage earlier, beside the ground test, for
-+both returns of the word, and the one that the ground test selects is
-+registered with R. Each bound of the window is then one sum of three terms
-+(R, T0 and R >> k), so the window stage gains one carry-save layer and no
-+shifter. The path from the ring-state read data to the decision is the same
-+as in the base. That path keeps 294.5 ps of setup slack at SS in the routed
-+base.
++scaled range R >> k is registered beside R as class_scaled. It is loaded at
++every edge from the values that R and k take at that edge, so it needs no
++enable and always equals R >> k, and the shifter works in the ground-test
++stage, on the range that the ground test selects. The window stage adds T0
++and the scaled range in a ripple adder whose bits meet the window's own
++carry chain in step, so each bound keeps its two-term sum. The bounds take
++the low 16 bits of T, and bit 16 of T is registered as state_open, which
++makes the compare accept every range. This equals the window of the whole
++17-bit T, because a range difference is never over 65,535. The path from the
++ring-state read data to the decision meets only the same two comparators as
++in the base, which keeps 294.5 ps of setup slack at SS there.
 +
 +The change adds four register bits on hclk, four in the held commit data,
-+four in the core shadow, four in each bank's copy, four in the run former and
-+16 for the selected scaled range, 40 flops in all, with two 16-bit shifters
-+and a carry-save layer on each bound. k is the first member of the
-+configuration structure, so no register bit of the base changes its place.
-+The new flops are clocked like their neighbours in the same structures, so no
-+clock gate is added.
++four in the core shadow, four in each bank's copy, four in the run former,
++16 for the scaled range and one for state_open, 41 flops in all, with one
++16-bit shifter, one 16-bit adder and the forcing of the two bounds. k is the
++first member of the configuration structure, so no register bit of the base
++changes its place. The new flops are clocked like their neighbours in the
++same structures, so no clock gate is added.
  
  9. Floorplan
  ============
+@@ -504,105 +527,8 @@
+ 10. Size
+ ========
+ 
+-10.1 Planned size
+------------------
+-
+-The block is planned at about 100,000 standard cells after synthesis, with
+-about 17,700 registers, and about 120,000 standard cells in the routed
+-layout, at NUM_LANES = 2. The frozen RTL synthesizes to 100,463 cells with
+-17,690 registers, and its routed layout at sign-off holds 119,705 standard
+-cells, taps included and fillers and macros left out (*Run record:
+-sign-off at RTL freeze*, sections 2 and 3). This size replaces the early
+-estimate of about 50,000 cells, which was made before the units were
+-specified.
+-
+-The counts that lead to the planned size are given below.
+-
+-=============================================  ==============  =============
+-Count                                          Cells           Registers
+-=============================================  ==============  =============
+-Units synthesized apart, sum of section 10.2   106,923         17,655
+-Flat synthesis of the same RTL                 98,244          --
+-Flat synthesis of the frozen RTL               100,463         17,690
+-Routed layout of the frozen RTL                119,705         17,690
+-Planned, after synthesis                       about 100,000   about 17,700
+-Planned, routed layout                         about 120,000   about 17,700
+-=============================================  ==============  =============
+-
+-The flat synthesis of the flow runs at high effort and optimizes logic
+-across the units' borders, so it needs about 8% fewer cells than the units
+-synthesized apart. The floorplan adds the taps, placement adds the port and
+-scan-enable buffers and the setup repair, and the clock trees and hold repair
+-add their buffers after it. The layout adds no register.
+-
+-10.2 Size of each unit
+-----------------------
+-
+-The count of each unit is given below. It comes from a synthesis of the RTL
+-before its last changes, in which every unit was kept as its own module, at
+-medium effort on RVT and LVT cells (*Run record: size of each unit*, section
+-1). Macros count as one cell each.
+-
+-=================================  ========  =========  ==========
+-Unit                               Cells     Registers  Area (um2)
+-=================================  ========  =========  ==========
+-Fit lane 0                         19,502    2,302      2,572
+-Fit lane 1                         19,392    2,302      2,563
+-Ingest, two table macros           15,839    2,837      4,970
+-Sequencer, per-bank configuration  15,449    2,536      2,021
+-Run former, ring state macro       12,413    2,696      1,997
+-Solver                             8,407     1,260      1,168
+-Clock crossing                     4,712     1,481      698
+-Merger, two table macros           3,484     608        2,196
+-Register file                      3,316     829        474
+-Sector buffer, eight macros        2,986     409        11,421
+-Output streams                     1,391     393        203
+-Top                                32        2          4
+-Total                              106,923   17,655     30,287
+-=================================  ========  =========  ==========
+-
+-Three properties of the design set most of its size.
+-
+-- ASAP7 has no flop with an enable, so every register that holds its value
+-  has a multiplexer in front of it. Registers are 16% of the cells.
+-- The exact sums of section 4.1, nine sums of up to 43 bits for each of four
+-  bands (1,244 bits), are kept with their adders in each lane and in ingest,
+-  and once more at the solver's input in the sequencer.
+-- The configuration of 505 bits is held five times: in the register file,
+-  twice in the crossing (its held copy and the core shadow) and once for
+-  each bank in the sequencer.
+-
+-The units are as large as they are for the following reasons.
+-
+-- A fit lane takes two points a cycle, so it multiplies 14 pairs of 16-bit
+-  values every cycle (``a * x`` and ``b * y`` for the residual test and the
+-  five second-order products, for each point). Each band adds up to two terms a
+-  cycle into each of its nine sums. The two lanes are 36% of the cells.
+-- Ingest converts one point a cycle. The four products of the conversion and
+-  the five of the seed sums are each built from two partial products, split
+-  at a low byte to fit the cycle, and the four bands share one set of seed
+-  sum adders. The input buffer, the sector framing and the table access make
+-  up the rest.
+-- The sequencer holds both banks' copies of the configuration, the solver's
+-  input sums, the adders that add the lanes' sums together and the 32-bit
+-  status counters.
+-- The run former computes the plane height of both returns of a word in
+-  each cycle, with four partial products a return, and keeps the bounding
+-  box of both returns and the ring-state compares of both rings of a word.
+-- The solver shares one pipelined multiplier of four 15 x 15 pieces between
+-  the bands, one band entering every 18 cycles, beside its three dividers.
+-- The clock crossing holds two copies of the configuration, the status
+-  return and the table command. The register file holds the configuration and the
+-  status read path.
+-- The merger keeps only the current label's descriptor in flops, the sector
+-  buffer's logic is the read registers and multiplexers in the channels, and
+-  the output streams are skid buffers, so these units are small.
+-
+-NUM_LANES is 2, the smallest number allowed. Two lanes meet the throughput
+-target of section 6, and a third lane would add about 19,500 cells. The
+-units hold the function that this document specifies, with nothing added to
+-reach a size and nothing left out to save cells.
+-
+-Clock gating inferred by synthesis could remove most of the enable
+-multiplexers. Every inferred gate would need the scan enable, and it has not
+-been tried. The unit counts are synthesis figures before placement.
++The first full-size synthesis gave 98,244 cells with 17,653 registers at
++NUM_LANES = 2, the smallest number of lanes allowed, against the plan's
++estimate of about 50,000. The count of each unit is in the run records (runs/
++sizing). Most of the difference is in registers with enables, which need a
++multiplexer each in ASAP7, and in the exact sums of the lanes and ingest.
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -152,6 +152,35 @@
@@ -482,45 +597,66 @@
    logic [1:0]         class_points;
    logic [1:0]         class_ground;
    logic               class_unclustered;
-@@ -324,6 +327,7 @@
+@@ -324,6 +327,8 @@
    logic [1:0]         point_ground;
    logic [1:0]         point_obstacle;
    logic [1:0]         point_use;
-+  logic [1:0][15:0]   point_scaled;
++  logic [15:0]        range_select;
++  logic [15:0]        range_next;
    logic signed [19:0] ground_limit;
    logic [95:0]        both_box;
  
-@@ -349,6 +353,13 @@
+@@ -349,6 +354,29 @@
      point_use[1] = point_obstacle[1] && (!point_obstacle[0] || height_close);
    end
  
-+  // Scaled range of each return, ahead of the select, so the window stage
-+  // adds it without a shifter in front of its adders
-+  always_comb begin
-+    for (int i = 0; i < 2; i++)
-+      point_scaled[i] = height_point[i][63:48] >> run_scale;
-+  end
++  assign range_select = point_obstacle[0] ? height_point[0][63:48] :
++                        point_obstacle[1] ? height_point[1][63:48] : 16'd0;
++
++  // The scaled range is loaded at every edge from the value that class_range
++  // takes at that edge, so it needs no enable of its own. It shifts by the k
++  // of the cycle before, which differs from the present k only in the cycle
++  // after a sector starts, when the class stage is always empty (the
++  // testbench asserts it).
++  assign range_next = !stall && height_valid ? range_select : class_range;
++
++  always_ff @(posedge clk)
++    class_scaled <= range_next >> run_scale;
++
++  // Assertions wait for the first reset, because the flops power up random.
++  // Only an assertion's action writes checks_on, so it leaves no logic.
++  bit checks_on = 1'b0;
++
++  always_ff @(posedge clk)
++    assert (rst_n !== 1'b0) else checks_on <= 1'b1;
++
++  a_scale_settled: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
++    accept_start |-> !height_valid && !class_valid);
 +
    always_ff @(posedge clk) begin
      if (!rst_n)
        class_valid <= 1'b0;
-@@ -363,6 +374,7 @@
+@@ -361,8 +389,7 @@
+       class_word        <= height_word;
+       class_use         <= point_use;
        class_selected    <= point_obstacle != 2'b00;
-       class_range       <= point_obstacle[0] ? height_point[0][63:48] :
-                            point_obstacle[1] ? height_point[1][63:48] : 16'd0;
-+      class_scaled      <= point_obstacle[0] ? point_scaled[0] : point_scaled[1];
+-      class_range       <= point_obstacle[0] ? height_point[0][63:48] :
+-                           point_obstacle[1] ? height_point[1][63:48] : 16'd0;
++      class_range       <= range_select;
        class_points      <= 2'(point_use[0]) + 2'(point_use[1]);
        class_ground      <= point_ground;
        class_unclustered <= point_obstacle[0] && point_obstacle[1] && !height_close;
-@@ -413,7 +425,6 @@
-   logic [63:0]        ring_read_data; // bits 31:25 of each half are spare
-   /* verilator lint_on UNUSEDSIGNAL */
-   logic [7:0]         ring_label;
--  logic [16:0]        break_threshold;
-   logic [17:0]        break_low;
+@@ -418,6 +445,9 @@
    logic [17:0]        break_high;
    logic [15:0]        state_low;
-@@ -425,12 +436,12 @@
+   logic [15:0]        state_high;
++  logic               state_open;
++  logic [15:0]        match_low;
++  logic [15:0]        match_high;
+   logic [1:0]         state_match;
+   logic [16:0]        below_gap;
+   logic [15:0]        below_range;
+@@ -425,20 +455,25 @@
  
    assign ring_label = state_word[0] ? ring_read_data[55:48] : ring_read_data[23:16];
  
@@ -532,13 +668,36 @@
 -  assign break_high      = 18'(class_range) + 18'(break_threshold);
 +  // The window R - T to R + T, with T = T0 + (R >> k), is registered a stage
 +  // ahead of the ring-state read, so the read data meets only two comparators
-+  // before decide_match. Each bound is one sum of three terms, and T is never
-+  // saturated.
-+  assign break_low  = 18'(class_range) - 18'(run_break) - 18'(class_scaled);
-+  assign break_high = 18'(class_range) + 18'(run_break) + 18'(class_scaled);
++  // before decide_match. The bounds take the low 16 bits of T, and its 17th
++  // bit is registered as state_open, which widens the window to every range.
++  // This equals the window of the whole 17-bit T, because a range difference
++  // is never over 65,535.
++  assign break_threshold = 17'(run_break) + 17'(class_scaled);
++  assign break_low       = 18'(class_range) - 18'(break_threshold[15:0]);
++  assign break_high      = 18'(class_range) + 18'(break_threshold[15:0]);
++  assign match_low       = state_open ? 16'd0 : state_low;
++  assign match_high      = state_open ? 16'hFFFF : state_high;
  
    // Both rings of the read word are compared, and the ring is chosen after
    // the compare, to keep the word select off the run break path.
+   always_comb begin
+     for (int half = 0; half < 2; half++)
+       state_match[half] = ring_read_data[32*half+24]
+-                          && ring_read_data[32*half +: 16] >= state_low
+-                          && ring_read_data[32*half +: 16] <= state_high;
++                          && ring_read_data[32*half +: 16] >= match_low
++                          && ring_read_data[32*half +: 16] <= match_high;
+     below_gap = 17'(state_range) - 17'(below_range);
+     if (below_gap[16])
+       below_gap = -below_gap;
+@@ -461,6 +496,7 @@
+       state_range       <= class_range;
+       state_low         <= break_low[17:16] != 2'd0 ? 16'd0 : break_low[15:0];
+       state_high        <= break_high[17:16] != 2'd0 ? 16'hFFFF : break_high[15:0];
++      state_open        <= break_threshold[16];
+       state_points      <= class_points;
+       state_ground      <= class_ground;
+       state_unclustered <= class_unclustered;
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -103,7 +103,8 @@

@@ -7,7 +7,7 @@ ECO_FLOW  := build/eco/flow
 ECO_FINAL := $(ECO_FLOW)/final
 ECO_RTL    = $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/src/design.json"))["files"]))'))
 
-.PHONY: eco-synth eco-layout
+.PHONY: eco-synth eco-layout eco-routed-timing
 
 # ============================================================================
 # Netlist
@@ -18,24 +18,49 @@ ECO_RTL    = $(addprefix build/eco/src/,$(shell python3 -c 'import json; print("
 eco-synth: $(ECO_STAMP)
 	$(MAKE) FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" synth
 
-$(ECO_FLOW)/netlist.stamp: FORCE | eco-synth $(FINAL_DIR)/$(TOP).odb
-	$(call stamp,$(ECO_FLOW)/synth/$(TOP).v $(FINAL_DIR)/$(TOP).v eco/scan_netlist.py,)
+# The late netlist is the base's final netlist with a patch: new registers
+# beside their base neighbours and the small modules of eco/logic, each
+# synthesized on its own.
+# The patch may use SLVT cells, which the base leaves out, on its paths
+# into the window, so its layout steps read that flavour too.
+ECO_VTS       := $(FLOW_VTS) SL
+ECO_LOGIC     := pcs_eco_regs pcs_eco_shift pcs_eco_sum
+ECO_LOGIC_DIR := $(ECO_FLOW)/logic
+ECO_LIBERTY   := $(foreach vt,$(ECO_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz))
+
+$(ECO_LOGIC_DIR)/%.stamp: FORCE
+	$(call stamp,eco/logic/$*.sv eco/logic/$*.sdc tools/tools.mk,$(ECO_VTS))
+
+# The stamps stay after a run, so a module is synthesized again only when
+# its source or constraints change.
+.SECONDARY: $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .stamp,$(ECO_LOGIC)))
+
+$(ECO_LOGIC_DIR)/%.v: $(ECO_LOGIC_DIR)/%.stamp
+	$(call eco_logic_recipe,eco/logic/$*.sv,eco/logic/$*.sdc,$@,$(ECO_FLOW)/logs/logic_$*.log)
+
+$(ECO_FLOW)/netlist.stamp: FORCE | eco-synth $(FINAL_DIR)/$(TOP).odb $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .v,$(ECO_LOGIC)))
+	$(call stamp,$(ECO_FLOW)/synth/$(TOP).v $(FINAL_DIR)/$(TOP).v eco/patch_netlist.py eco/scan_netlist.py \
+	    $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .v,$(ECO_LOGIC))),)
 
 $(ECO_FLOW)/$(TOP)_scan.v: $(ECO_FLOW)/netlist.stamp
-	python3 eco/scan_netlist.py --base $(FINAL_DIR)/$(TOP).v --new $(ECO_FLOW)/synth/$(TOP).v \
-	    --out $@ --report $(ECO_FLOW)/registers.rpt
+	@mkdir -p $(ECO_FLOW)/reports
+	python3 eco/patch_netlist.py --base $(FINAL_DIR)/$(TOP).v --late $(ECO_FLOW)/synth/$(TOP).v \
+	    --logic $(ECO_LOGIC_DIR) --liberty $(ECO_LIBERTY) --out $@ --report $(ECO_FLOW)/registers.rpt \
+	    --chains $(ECO_FLOW)/reports/scan_chains.txt
 
 # ============================================================================
 # Layout
 # ============================================================================
 
 $(ECO_FLOW)/layout.stamp: FORCE | $(ECO_FLOW)/$(TOP)_scan.v
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_FLOW)/$(TOP)_scan.v $(SDC_FILES) eco/eco_layout.tcl $(ROUTE_COMMON),$(FLOW_SETTINGS))
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_FLOW)/$(TOP)_scan.v $(SDC_FILES) eco/eco_layout.tcl $(ROUTE_COMMON),$(FLOW_SETTINGS) $(ECO_VTS))
 
 $(ECO_FLOW)/10_detail_route.odb: private FLOW_LOGS := $(ECO_FLOW)/logs
 $(ECO_FLOW)/10_detail_route.odb: $(ECO_FLOW)/layout.stamp
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	FLOW_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	FLOW_VTS="$(ECO_VTS)" FLOW_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
 	    FLOW_NETLIST=$(ECO_FLOW)/$(TOP)_scan.v FLOW_NEW_REGISTERS=$(ECO_FLOW)/registers.rpt \
 	    FLOW_OUT=$@.new FLOW_REPORTS=$(ECO_FLOW)/reports \
 	    $(call layout_stage,eco/eco_layout.tcl,eco_layout)
@@ -45,9 +70,20 @@ $(ECO_FLOW)/10_detail_route.odb: $(ECO_FLOW)/layout.stamp
 $(ECO_FINAL)/$(TOP).odb: private FLOW_LOGS := $(ECO_FLOW)/logs
 $(ECO_FINAL)/$(TOP).odb: $(ECO_FLOW)/10_detail_route.odb
 	@mkdir -p $(ECO_FINAL)
-	FLOW_IN=$< FLOW_OUT=$@.new FLOW_OUT_DEF=$(ECO_FINAL)/$(TOP).def \
+	FLOW_VTS="$(ECO_VTS)" FLOW_IN=$< FLOW_OUT=$@.new FLOW_OUT_DEF=$(ECO_FINAL)/$(TOP).def \
 	    FLOW_OUT_NETLIST=$(ECO_FINAL)/$(TOP).v FLOW_OUT_SPEF=$(ECO_FINAL)/$(TOP).spef \
 	    $(call layout_stage,flow/finish.tcl,eco_finish)
 	mv $@.new $@
 
 eco-layout: $(ECO_FINAL)/$(TOP).odb
+
+# Routed timing of the late revision, one mode and corner a session
+eco-routed-timing: private FLOW_LOGS := $(ECO_FLOW)/logs
+eco-routed-timing: $(ECO_FINAL)/$(TOP).odb
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	for run in func:$(FLOW_SDC) shift:$(SHIFT_SDC); do mode=$${run%%:*}; for corner in ss ff; do \
+	    FLOW_VTS="$(ECO_VTS)" FLOW_IN=$< FLOW_SDC=$${run#*:} FLOW_SPEF=$(ECO_FINAL)/$(TOP).spef FLOW_MODE=$$mode \
+	        FLOW_CORNER=$$corner FLOW_REPORTS=$(ECO_FLOW)/reports FLOW_LOGS=$(ECO_FLOW)/logs \
+	        $(call layout_stage,flow/report_routed.tcl,routed_$${mode}_$$corner) && \
+	    cat $(ECO_FLOW)/reports/routed_$${mode}_$${corner}_summary.rpt || exit 1; \
+	done; done
