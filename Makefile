@@ -12,6 +12,7 @@ include model/model.mk
 include tools/checks_sim.mk
 include eco/eco.mk
 include eco/layout.mk
+include eco/views.mk
 include eco/checks.mk
 
 # ============================================================================

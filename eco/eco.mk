@@ -8,7 +8,7 @@ ECO_SRC    := $(ECO_ROOT)/build/eco/src
 ECO_PATCH  := $(ECO_ROOT)/eco/late_change.patch
 ECO_STAMP  := $(ECO_SRC)/.applied
 ECO_COPY   := rtl model tb tests doc models design.json tools/bench_sim.mk
-ECO_INPUTS := $(ECO_PATCH) $(shell cd $(ECO_ROOT) && find $(ECO_COPY) -type f -not -path '*/__pycache__/*')
+ECO_INPUTS := $(ECO_PATCH) $(ECO_ROOT)/eco/root_design.py $(shell cd $(ECO_ROOT) && find $(ECO_COPY) -type f -not -path '*/__pycache__/*')
 ECO_FROZEN := $(notdir $(patsubst %/,%,$(dir $(wildcard $(ECO_ROOT)/tests/cases/*/stim.hex))))
 
 .PHONY: eco-src eco-bench eco-model-check
@@ -31,6 +31,7 @@ define eco_src_recipe
 	    echo "eco-src: the patch does not apply cleanly"; exit 1; fi
 	cd $(ECO_SRC) && patch -p1 -F0 -s < $(ECO_PATCH)
 	$(MAKE) -C $(ECO_SRC) -f model/model.mk cases
+	python3 $(ECO_ROOT)/eco/root_design.py $(ECO_SRC)/design.json $(ECO_ROOT)/build/eco/design.json build/eco/src
 	touch $(ECO_STAMP)
 	@echo "eco-src: $(shell grep -c '^+++ ' $(ECO_PATCH)) files patched in $(ECO_SRC)"
 endef

@@ -1,13 +1,22 @@
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,10 @@
+@@ -66,16 +66,15 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=review_scenes",
+-      "+test=overflow",
+-      "+test=malformed",
+-      "+test=config",
+-      "+test=degenerate",
++      "+test=cases +list=overflow,malformed,config,degenerate",
+       "+test=backpressure +seed=7",
+       "+test=tables +seed=11",
        "+test=reset_core",
        "+test=reset_ahb",
        "+test=reset_both +seed=3 +verilator+rand+reset+2",
 -      "+test=backpressure +case=review_scenes +seed=5"
 +      "+test=backpressure +case=review_scenes +seed=5",
-+      "+test=late_scale",
-+      "+test=late_config",
++      "+test=late",
 +      "+test=backpressure +case=late_scale +seed=13"
      ]
    },
@@ -736,7 +745,35 @@
  7. Running
 --- a/tb/pcs_tb.sv
 +++ b/tb/pcs_tb.sv
-@@ -726,10 +726,20 @@
+@@ -617,6 +617,27 @@
+     play_case(name, 0);
+   endtask
+ 
++  // The cases of a comma-separated list, each from its own reset, so that
++  // several short cases share one run
++  task automatic run_cases(input string list);
++    int start = 0;
++    for (int i = 0; i <= list.len(); i++)
++      if (i == list.len() || list[i] == ",") begin
++        if (start > 0)
++          assert_resets();
++        run_case(list.substr(start, i - 1));
++        start = i + 1;
++      end
++  endtask
++
++  // Both resets low again between two tests of one run, once the design has
++  // gone idle, as at the start of a run
++  task automatic assert_resets();
++    @(posedge hclk_drive);
++    core_rst_n = 1'b0;
++    hresetn    = 1'b0;
++  endtask
++
+   // --------------------------------------------------------------------------
+   // Workload and throughput
+   // --------------------------------------------------------------------------
+@@ -726,10 +747,20 @@
        u_ahb.write(UNMAPPED[i], 32'hFFFF_FFFF);
        u_ahb.expect_read(UNMAPPED[i], 32'h0, "unmapped address after a write");
      end
@@ -759,7 +796,7 @@
  
      // Address bits [1:0] are ignored
      u_ahb.expect_read(12'h003, ID_VALUE, "ID at byte 3");
-@@ -1223,6 +1233,42 @@
+@@ -1223,6 +1254,42 @@
      play_case("review_scenes", 0);
    endtask
  
@@ -802,12 +839,18 @@
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1252,6 +1298,8 @@
+@@ -1252,6 +1319,14 @@
        "reset_core":    run_reset_core();
        "reset_ahb":     run_reset_ahb();
        "reset_both":    run_reset_both();
 +      "late_scale":    run_late_scale();
 +      "late_config":   run_late_config();
++      "late":          begin run_late_scale(); assert_resets(); run_late_config(); end
++      "cases":         begin
++                         string list = "overflow,malformed,config,degenerate";
++                         void'($value$plusargs("list=%s", list));
++                         run_cases(list);
++                       end
        default:         bench_fail($sformatf("unknown test %s", test));
      endcase
  
