@@ -48,12 +48,12 @@ foreach {layers share} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $share
 }
 
-# Every base cell is locked while the netlist changes, so the new cells take
-# free sites and no base cell moves. The layout tool's own netlist update
-# keeps every cell and wire that still serves and places and globally routes
-# the rest. Repair stays off, because it resizes and buffers far beyond the
-# change, and every added, moved or resized cell counts against the late
-# revision's limit.
+# Every base cell is locked while the patch goes in, so the new cells take
+# free sites and no base cell moves. The patch is applied as written, cell
+# by cell, because the layout tool's own netlist update rebuilt part of it
+# with inverters of its own (46 in the first trials) on the threshold's
+# carry chain. Repair stays off, because every added, moved or resized cell
+# counts against the late revision's limit.
 set base_cells {}
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
@@ -63,7 +63,91 @@ foreach inst [$block getInsts] {
     }
 }
 
-source [file join [file dirname [info script]] .. tools eco_update.tcl]
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+proc eco_add {master name pins} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no master $master for $name"
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect [eco_net $net]
+    }
+    lappend ::eco_new $inst
+}
+
+proc eco_move {name pin net} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name in the base layout"
+    }
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect [eco_net $net]
+}
+
+global_route -start_incremental
+set ::eco_new {}
+source $::env(FLOW_EDITS)
+
+# Each new cell starts at the middle of the placed cells that it shares nets
+# with, new ones first placed where they can, and is then legalized into the
+# nearest free sites.
+set pending $::eco_new
+for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
+    set later {}
+    foreach inst $pending {
+        set xs {}
+        set ys {}
+        # Clock leaves and the scan enable tree span far more than a cone, so
+        # nets of many pins count only for a cell that has no other.
+        foreach fanout_most {16 1000000} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[llength [$net getITerms]] > $fanout_most} continue
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer eq $inst || ![$peer isPlaced]} continue
+                    lassign [$peer getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs]} break
+        }
+        if {![llength $xs]} {
+            lappend later $inst
+            continue
+        }
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setPlacementStatus PLACED
+    }
+    set pending $later
+}
+if {[llength $pending]} {
+    error "eco: [llength $pending] new cells share no net with a placed cell"
+}
+global_connect
+detailed_placement
+
+foreach net $eco_touched_nets {
+    set net [$block findNet $net]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
 
 set added 0
 set moved 0
@@ -83,6 +167,7 @@ set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - $add
 puts "eco cells: added $added, removed $removed, moved $moved, resized $resized"
 
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format end > $::env(FLOW_REPORTS)/eco_global_route_ends.rpt
 puts [format "eco global routes: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -4,20 +4,23 @@
 // ============================================================================
 
 // The base netlist takes T0 from the inverting outputs of the run_break
-// registers, so the threshold leaves in the same polarity. Its 17th bit goes
-// to state_open, also inverted, as the D input of a state register expects
+// registers, and its window reads each bit in the polarity that its carry
+// chain wants, so TRUE_BITS names the bits that leave true. The 17th bit
+// goes to state_open inverted, as the D input of a state register expects
 // the inverted output of its class register.
-module pcs_eco_sum (
+module pcs_eco_sum #(
+  parameter logic [15:0] TRUE_BITS = 16'h0000
+) (
   input  logic [15:0] break_n,
   input  logic [15:0] scaled_n,
-  output logic [15:0] threshold_n,
+  output logic [15:0] threshold,
   output logic        carry_n
 );
 
-  logic [16:0] threshold;
+  logic [16:0] sum;
 
-  assign threshold   = 17'(~break_n) + 17'(~scaled_n);
-  assign threshold_n = ~threshold[15:0];
-  assign carry_n     = ~threshold[16];
+  assign sum       = 17'(~break_n) + 17'(~scaled_n);
+  assign threshold = sum[15:0] ^ ~TRUE_BITS;
+  assign carry_n   = ~sum[16];
 
 endmodule
