@@ -30,7 +30,7 @@ define synth_recipe
 	@grep -E 'FLOW-040|PROOF-001' $(FLOW_LOGS)/synth.log
 endef
 
-# $(call eco_logic_recipe,source,constraints,netlist,log): one small module of
+# $(call eco_logic_recipe,source,constraints,netlist,log,parameters): one small module of
 # the late revision's netlist patch, synthesized on its own with the base's
 # cell choice and the flavours of ECO_VTS.
 ECO_LOGIC_LIBS = $(foreach vt,$(ECO_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -40,7 +40,7 @@ ECO_LOGIC_LIBS = $(foreach vt,$(ECO_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/as
 define eco_logic_recipe
 	@mkdir -p $(dir $(3)) $(dir $(4))
 	$(SYNTH_TOOL) --top $(basename $(notdir $(1))) $(addprefix --lib ,$(ECO_LOGIC_LIBS)) --threads $(FLOW_THREADS) \
-	    --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --sdc $(2) --same-polarity -o $(3) $(1) \
+	    --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --sdc $(2) --same-polarity $(if $(5),-G $(5)) -o $(3) $(1) \
 	    > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 	@grep -E 'FLOW-040' $(4)
 endef
