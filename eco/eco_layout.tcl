@@ -95,59 +95,15 @@ proc eco_move {name pin net} {
     $iterm connect [eco_net $net]
 }
 
-global_route -start_incremental
-set ::eco_new {}
-source $::env(FLOW_EDITS)
-
-# Each new cell starts at the middle of the placed cells that it shares nets
-# with, new ones first placed where they can, and is then legalized into the
-# nearest free sites.
-set pending $::eco_new
-for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
-    set later {}
-    foreach inst $pending {
-        set xs {}
-        set ys {}
-        # Clock leaves and the scan enable tree span far more than a cone, so
-        # nets of many pins count only for a cell that has no other.
-        foreach fanout_most {16 1000000} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[llength [$net getITerms]] > $fanout_most} continue
-                foreach other [$net getITerms] {
-                    set peer [$other getInst]
-                    if {$peer eq $inst || ![$peer isPlaced]} continue
-                    lassign [$peer getLocation] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-            if {[llength $xs]} break
-        }
-        if {![llength $xs]} {
-            lappend later $inst
-            continue
-        }
-        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        $inst setPlacementStatus PLACED
+proc eco_remove {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name to remove"
     }
-    set pending $later
+    odb::dbInst_destroy $inst
 }
-if {[llength $pending]} {
-    error "eco: [llength $pending] new cells share no net with a placed cell"
-}
-global_connect
-detailed_placement
 
-foreach net $eco_touched_nets {
-    set net [$block findNet $net]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
+source [file join [file dirname [info script]] .. tools eco_update.tcl]
 
 set added 0
 set moved 0

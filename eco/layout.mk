@@ -40,6 +40,16 @@ $(ECO_LOGIC_DIR)/%.stamp: FORCE
 $(ECO_LOGIC_DIR)/%.v: $(ECO_LOGIC_DIR)/%.stamp
 	$(call eco_logic_recipe,eco/logic/$*.sv,eco/logic/$*.sdc,$@,$(ECO_FLOW)/logs/logic_$*.log)
 
+# The threshold leaves each bit in the polarity that the base window reads.
+$(ECO_FLOW)/polarity.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
+	$(call stamp,$(FINAL_DIR)/$(TOP).v eco/patch_netlist.py,)
+
+$(ECO_FLOW)/window_polarity.txt: $(ECO_FLOW)/polarity.stamp
+	python3 eco/patch_netlist.py --base $(FINAL_DIR)/$(TOP).v --polarity > $@
+
+$(ECO_LOGIC_DIR)/pcs_eco_sum.v: $(ECO_LOGIC_DIR)/pcs_eco_sum.stamp $(ECO_FLOW)/window_polarity.txt
+	$(call eco_logic_recipe,eco/logic/pcs_eco_sum.sv,eco/logic/pcs_eco_sum.sdc,$@,$(ECO_FLOW)/logs/logic_pcs_eco_sum.log,$$(cat $(ECO_FLOW)/window_polarity.txt))
+
 $(ECO_FLOW)/netlist.stamp: FORCE | eco-synth $(FINAL_DIR)/$(TOP).odb $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .v,$(ECO_LOGIC)))
 	$(call stamp,$(ECO_FLOW)/synth/$(TOP).v $(FINAL_DIR)/$(TOP).v eco/patch_netlist.py eco/scan_netlist.py \
 	    $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .v,$(ECO_LOGIC))),)
@@ -61,7 +71,7 @@ $(ECO_FLOW)/10_detail_route.odb: private FLOW_LOGS := $(ECO_FLOW)/logs
 $(ECO_FLOW)/10_detail_route.odb: $(ECO_FLOW)/layout.stamp
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	FLOW_VTS="$(ECO_VTS)" FLOW_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
-	    FLOW_EDITS=$(ECO_FLOW)/$(TOP)_edits.tcl FLOW_NEW_REGISTERS=$(ECO_FLOW)/registers.rpt \
+	    FLOW_NETLIST=$(ECO_FLOW)/$(TOP)_scan.v FLOW_EDITS=$(ECO_FLOW)/$(TOP)_edits.tcl FLOW_NEW_REGISTERS=$(ECO_FLOW)/registers.rpt \
 	    FLOW_OUT=$@.new FLOW_REPORTS=$(ECO_FLOW)/reports \
 	    $(call layout_stage,eco/eco_layout.tcl,eco_layout)
 	mv $@.new $@

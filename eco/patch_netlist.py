@@ -29,6 +29,11 @@ CONFIG_GROUPS = ("u_ahb_regs.config_q", "u_cdc.commit_data", "u_cdc.cfg_shadow",
                  "u_sector_seq.bank_cfg[0]", "u_sector_seq.bank_cfg[1]")
 SCALE_BITS = range(505, 509)
 
+# The window's own buffers on run_break stay in the late layout: with them
+# taken out, the threshold had to drive the window's far gates itself, and
+# setup at SS fell from -89 to -166 ps.
+PASS_BUFFERS = False
+
 
 class Netlist:
     """The base netlist, with loads and the edits made to it."""
@@ -54,6 +59,7 @@ class Netlist:
         self.changed = set()
         self.count = 0
         self.moves = []
+        self.removed = []
 
     def register(self, name):
         if name not in self.instances:
@@ -107,6 +113,20 @@ class Netlist:
                 self.loads[net].append((name, pin))
         self.added.append(name)
 
+    def remove(self, name):
+        """Takes out a base gate whose loads have all moved."""
+        cell, pins = self.instances[name][:2]
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                if self.loads.get(net):
+                    sys.exit(f"patch netlist: {name} still drives {self.loads[net]}")
+                del self.drivers[net]
+            else:
+                self.loads[net].remove((name, pin))
+        del self.instances[name]
+        self.changed.discard(name)
+        self.removed.append((name, dict(pins)))
+
     def fan_in(self, nets, stop_at_registers=True):
         """Gates in the fan-in of the given nets, up to registers, macros and ports."""
         cone = set()
@@ -129,6 +149,8 @@ class Netlist:
             match = STATEMENT.match(statement)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
                 name = plain(match.group(2))
+                if any(name == gone for gone, _ in self.removed):
+                    continue
                 if name in self.changed:
                     statement = "\n" + self.instance_text(name)
             out.append(statement)
@@ -162,6 +184,9 @@ class Netlist:
                 continue
             lines.append(f"eco_move {cell_name(name)} {pin} {quoted(net)}")
             touched += [old, net]
+        for name, pins in self.removed:
+            lines.append(f"eco_remove {cell_name(name)}")
+            touched += list(pins.values())
         nets = sorted({net for net in touched if net})
         lines.append("set eco_touched_nets {" + " ".join(quoted(net) for net in nets) + "}")
         return "\n".join(lines) + "\n"
@@ -326,19 +351,59 @@ def evaluate(netlist, functions, net, values, cone):
     return values[net]
 
 
+def window_leaves(netlist):
+    """Window gates that read each run_break bit, with the inversions between.
+
+    Buffers and inverters that serve only the window are passed through, and
+    are returned apart, since the threshold takes their place."""
+    ends = [netlist.net(name, "D") for name in
+            netlist.registers(r"u_run_former\.state_(low|high)\[\d+\]\$.*")]
+    window = netlist.fan_in(ends)
+    leaves = []
+    passed = []
+    for bit in range(16):
+        register = netlist.registers(re.escape(f"u_run_former.run_break[{bit}]") + r"\$.*")[0]
+        stack = [(netlist.net(register, "QN"), 0)]
+        found = []
+        while stack:
+            net, parity = stack.pop()
+            for load, pin in netlist.loads[net]:
+                if load not in window:
+                    continue
+                cell, pins = netlist.instances[load][:2]
+                output = pins.get("Y")
+                if PASS_BUFFERS and cell.startswith(("BUF", "HB", "INV")) and output \
+                        and all(other in window for other, _ in netlist.loads[output]):
+                    passed.append(load)
+                    stack.append((output, parity ^ cell.startswith("INV")))
+                else:
+                    found.append((load, pin, parity))
+        if not found or len({parity for _, _, parity in found}) != 1:
+            sys.exit(f"patch netlist: the window reads run_break[{bit}] in {len(found)} gates of mixed polarity")
+        leaves.append(found)
+    return window, leaves, passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True, help="netlist of the routed base layout")
-    parser.add_argument("--late", required=True, help="synthesized netlist of the late revision")
-    parser.add_argument("--logic", required=True, help="folder of the synthesized patch modules")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--chains", required=True, help="chain report to write")
-    parser.add_argument("--edits", required=True, help="database script of the same changes")
-    parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries, for the functions of gates")
+    parser.add_argument("--late", required=False, help="synthesized netlist of the late revision")
+    parser.add_argument("--logic", required=False, help="folder of the synthesized patch modules")
+    parser.add_argument("--out", required=False)
+    parser.add_argument("--report", required=False)
+    parser.add_argument("--chains", required=False, help="chain report to write")
+    parser.add_argument("--edits", required=False, help="database script of the same changes")
+    parser.add_argument("--polarity", action="store_true",
+                        help="print only the threshold bits that the window reads true")
+    parser.add_argument("--liberty", nargs="+", required=False, help="cell libraries, for the functions of gates")
     args = parser.parse_args()
 
     netlist = Netlist(args.base)
+    if args.polarity:
+        _, leaves, _ = window_leaves(netlist)
+        mask = sum(1 << bit for bit, found in enumerate(leaves) if found[0][2] == 1)
+        print(f"TRUE_BITS=16'h{mask:04X}")
+        return
     _, _, late, _ = read(args.late)
     # Synthesis names a register by its RTL name and the kind it inferred,
     # and the kind may change where the late RTL shares a register's next
@@ -502,31 +567,27 @@ def main():
     # Threshold into the window
     # ------------------------------------------------------------------
 
-    # The window's gates are the fan-in of state_low and state_high. The
-    # run_break outputs that they read now come from the threshold adder.
-    window_ends = [netlist.net(name, "D") for name in
-                   netlist.registers(r"u_run_former\.state_(low|high)\[\d+\]\$.*")]
-    window = netlist.fan_in(window_ends)
-    holding = netlist.fan_in([netlist.net(name, "D") for name in netlist.registers(r"u_run_former\.run_break\[\d+\]\$.*")])
+    # The window's gates read run_break through buffers and inverters of
+    # their own. The threshold takes the place of that tree, each bit in the
+    # polarity that its gates read, and the tree's cells go.
+    window, leaves, passed = window_leaves(netlist)
     ports = {}
     moved = []
     for bit in range(16):
         register = netlist.registers(re.escape(f"u_run_former.run_break[{bit}]") + r"\$.*")[0]
-        qn = netlist.net(register, "QN")
-        ports[f"break_n[{bit}]"] = qn
+        ports[f"break_n[{bit}]"] = netlist.net(register, "QN")
         ports[f"scaled_n[{bit}]"] = scaled_qn[bit]
         threshold = netlist.new_net("threshold")
-        ports[f"threshold_n[{bit}]"] = threshold
-        for load, pin in list(netlist.loads[qn]):
-            if load in window and load in holding:
-                sys.exit(f"patch netlist: {load} serves both the window and run_break[{bit}]")
-            if load in window:
-                netlist.connect(load, pin, threshold)
-                moved.append(f"{load}/{pin}")
+        ports[f"threshold[{bit}]"] = threshold
+        for load, pin, parity in leaves[bit]:
+            netlist.connect(load, pin, threshold)
+            moved.append(f"{load}/{pin}")
+    for name in reversed(passed):
+        netlist.remove(name)
     carry = netlist.new_net("carry")
     ports["carry_n"] = carry
     counts["pcs_eco_sum"] = place_module(netlist, Path(args.logic) / "pcs_eco_sum.v", ports, "sum")
-    report.append(f"window inputs moved to the threshold {len(moved)}")
+    report.append(f"window inputs moved to the threshold {len(moved)}, buffers of run_break removed {len(passed)}")
 
     # state_open loads like state_range[0], with the carry in place of
     # class_range[0].
@@ -640,6 +701,7 @@ def main():
     lines = [f"cells added {len(netlist.added)}, of them registers {flop_count}",
              f"base gates with a changed input {len(netlist.changed)}"]
     lines += [f"logic {group} {count}" for group, count in counts.items()]
+    lines += [f"removed {name}" for name, _ in netlist.removed]
     lines += report
     for number, order in chains.items():
         clock = "hclk" if number >= 14 else "core_clk"
