@@ -48,12 +48,13 @@ foreach {layers share} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $share
 }
 
-# Every base cell is locked while the patch goes in, so the new cells take
-# free sites and no base cell moves. The patch is applied as written, cell
-# by cell, because the layout tool's own netlist update rebuilt part of it
-# with inverters of its own (46 in the first trials) on the threshold's
-# carry chain. Repair stays off, because every added, moved or resized cell
-# counts against the late revision's limit.
+# Every base cell is locked while the netlist changes, so the new cells take
+# free sites and no base cell moves. The layout tool's own netlist update
+# keeps every cell and wire that still serves and places and globally routes
+# the rest. Repair stays off, because every added, moved or resized cell
+# counts against the late revision's limit. A script that applied the patch
+# cell by cell and placed the new cells itself gave -345 ps against -89 ps
+# for the tool's update, so it was dropped.
 set base_cells {}
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
@@ -61,46 +62,6 @@ foreach inst [$block getInsts] {
     if {$status eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
-}
-
-proc eco_net {name} {
-    set block [ord::get_db_block]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-    }
-    return $net
-}
-
-proc eco_add {master name pins} {
-    set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster $master]
-    if {$cell eq "NULL"} {
-        error "eco: no master $master for $name"
-    }
-    set inst [odb::dbInst_create $block $cell $name]
-    foreach {pin net} $pins {
-        [$inst findITerm $pin] connect [eco_net $net]
-    }
-    lappend ::eco_new $inst
-}
-
-proc eco_move {name pin net} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name in the base layout"
-    }
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    $iterm connect [eco_net $net]
-}
-
-proc eco_remove {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name to remove"
-    }
-    odb::dbInst_destroy $inst
 }
 
 source [file join [file dirname [info script]] .. tools eco_update.tcl]

@@ -58,7 +58,7 @@ $(ECO_FLOW)/$(TOP)_scan.v: $(ECO_FLOW)/netlist.stamp
 	@mkdir -p $(ECO_FLOW)/reports
 	python3 eco/patch_netlist.py --base $(FINAL_DIR)/$(TOP).v --late $(ECO_FLOW)/synth/$(TOP).v \
 	    --logic $(ECO_LOGIC_DIR) --liberty $(ECO_LIBERTY) --out $@ --report $(ECO_FLOW)/registers.rpt \
-	    --chains $(ECO_FLOW)/reports/scan_chains.txt --edits $(ECO_FLOW)/$(TOP)_edits.tcl
+	    --chains $(ECO_FLOW)/reports/scan_chains.txt
 
 # ============================================================================
 # Layout
@@ -71,7 +71,7 @@ $(ECO_FLOW)/10_detail_route.odb: private FLOW_LOGS := $(ECO_FLOW)/logs
 $(ECO_FLOW)/10_detail_route.odb: $(ECO_FLOW)/layout.stamp
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	FLOW_VTS="$(ECO_VTS)" FLOW_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
-	    FLOW_NETLIST=$(ECO_FLOW)/$(TOP)_scan.v FLOW_EDITS=$(ECO_FLOW)/$(TOP)_edits.tcl FLOW_NEW_REGISTERS=$(ECO_FLOW)/registers.rpt \
+	    FLOW_NETLIST=$(ECO_FLOW)/$(TOP)_scan.v FLOW_NEW_REGISTERS=$(ECO_FLOW)/registers.rpt \
 	    FLOW_OUT=$@.new FLOW_REPORTS=$(ECO_FLOW)/reports \
 	    $(call layout_stage,eco/eco_layout.tcl,eco_layout)
 	mv $@.new $@
