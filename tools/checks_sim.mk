@@ -18,8 +18,9 @@ SCAN_MACROS  := models/fakeram_256x128.v models/fakeram7_256x32.v models/fakereg
 SCAN_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS   := $(wildcard $(SCAN_KIT)/asap7sc7p5t_*_RVT_TT_*.v $(SCAN_KIT)/empty.v)
 
-# The kit models RVT cells alone. The LVT cells have the same function, so
-# each model file is copied into the build folder under the _L cell names.
+# The kit models RVT cells alone. The LVT and SLVT cells have the same
+# function, so each model file is copied into the build folder under the _L
+# and _SL cell names.
 # empty.v gives taps and fillers an empty body, for netlists that keep them.
 .PHONY: scan-sim
 
@@ -29,9 +30,9 @@ scan-sim:
 	@test -n "$(SCAN_CELLS)" || { echo "scan-sim: no cell models in $(SCAN_KIT)"; exit 1; }
 	rm -rf $(SCAN_DIR)/cells $(SCAN_DIR)/chains.txt
 	mkdir -p $(SCAN_DIR)/cells
-	for file in $(SCAN_CELLS); do \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(SCAN_DIR)/cells/$$(basename $$file); \
-	done
+	for file in $(SCAN_CELLS); do for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCAN_DIR)/cells/$${vt}_$$(basename $$file); \
+	done; done
 	python3 tb/scan/scan_chain_trace.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	    --out $(SCAN_DIR)/chains.txt
 	printf '%s\n' $(SCAN_CELLS) $(SCAN_DIR)/cells/*.v $(SCAN_MACROS) $(SCAN_NETLIST) \
