@@ -96,3 +96,14 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 1.0, fakeregfile_64x64 = 1
 [[goal]]
 figure = "bench_cycles_per_column"  # FIGURE cycles_per_column of the workload run
 max    = 400
+
+# Outline of the frozen netlist at 56 % utilization, 3:2, long side east-west
+[[goal]]
+figure = "die_area_um2"
+max    = 60190
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.497
+max    = 1.503

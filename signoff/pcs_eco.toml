@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# pcs_eco.toml
+# Sign-off configuration of the late revision
+# ----------------------------------------------------------------------------
+
+# The same limits as the base. The frozen table is written by the late layout
+# stage (eco/frozen_except.py), since it names the base cells that the netlist
+# update takes out or moves.
+include = ["signoff/pcs.limits.toml", "signoff/pcs_feeds.toml", "signoff/pcs_common.toml",
+           "signoff/pcs_eco_frozen.toml"]
+design  = "build/eco/design.json"
+patience = 3
+
+[vars]
+final = "build/eco/flow/final"
+synth = "build/eco/flow/synth/pcs_top.v"
+
+[files]
+synth = "$synth"
+def   = "$final/pcs_top.def"
+gds   = "$final/pcs_top.gds"
+
+# A resized cell is a new cell in the old one's place, so it counts with the
+# added and moved ones against the late change's limit.
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_moved + cells_resized"
+max    = 250
