@@ -52,7 +52,22 @@ signoff: final views feed-points
 	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
-	echo "own checks and sign-off: exit $$status"; \
+	$(MAKE) eco-signoff || status=1; \
+	echo "own checks and sign-off of both revisions: exit $$status"; \
 	exit $$status
 
-.PHONY: signoff-bench ci feed-points signoff
+# The late revision on the routed base, its views, its sign-off and its own
+# checks. Every step runs, and the target fails if any of them fails.
+ECO_SIGNOFF_CONFIG := signoff/pcs_eco.toml
+
+eco-signoff: eco-layout eco-views eco-frozen
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-routed-timing || status=1; \
+	$(MAKE) eco-check-layout || status=1; \
+	$(MAKE) eco-scan-sim || status=1; \
+	$(MAKE) eco-reset-xcheck || status=1; \
+	echo "own checks and sign-off of the late revision: exit $$status"; \
+	exit $$status
+
+.PHONY: signoff-bench ci feed-points signoff eco-signoff

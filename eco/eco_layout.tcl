@@ -69,18 +69,35 @@ source [file join [file dirname [info script]] .. tools eco_update.tcl]
 set added 0
 set moved 0
 set resized 0
+set changes [open $::env(FLOW_REPORTS)/eco_cells.rpt w]
+set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name]} {
         incr added
+        puts $changes "added [expr {[string match SDF* [[$inst getMaster] getName]] ? {register} : {cell}}] $name"
         continue
     }
+    dict set kept $name 1
     lassign [dict get $base_cells $name] location master status
-    if {[$inst getLocation] ne $location} { incr moved }
-    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    if {[$inst getLocation] ne $location} {
+        incr moved
+        puts $changes "moved $name"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        puts $changes "resized $name"
+    }
     $inst setPlacementStatus $status
 }
-set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - $added)}]
+set removed 0
+foreach name [dict keys $base_cells] {
+    if {![dict exists $kept $name]} {
+        incr removed
+        puts $changes "removed $name"
+    }
+}
+close $changes
 puts "eco cells: added $added, removed $removed, moved $moved, resized $resized"
 
 estimate_parasitics -global_routing

@@ -7,7 +7,7 @@ ECO_FLOW  := build/eco/flow
 ECO_FINAL := $(ECO_FLOW)/final
 ECO_RTL    = $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/src/design.json"))["files"]))'))
 
-.PHONY: eco-synth eco-layout eco-routed-timing
+.PHONY: eco-synth eco-layout eco-routed-timing eco-frozen
 
 # ============================================================================
 # Netlist
@@ -97,3 +97,7 @@ eco-routed-timing: $(ECO_FINAL)/$(TOP).odb
 	        $(call layout_stage,flow/report_routed.tcl,routed_$${mode}_$$corner) && \
 	    cat $(ECO_FLOW)/reports/routed_$${mode}_$${corner}_summary.rpt || exit 1; \
 	done; done
+
+# The frozen table of the late sign-off, from the layout's record of its cells
+eco-frozen: $(ECO_FINAL)/$(TOP).odb
+	python3 eco/frozen_except.py $(ECO_FLOW)/reports/eco_cells.rpt $(FINAL_DIR)/$(TOP).def signoff/pcs_eco_frozen.toml
