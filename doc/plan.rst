@@ -455,9 +455,16 @@ macros, over the core, and is 56% at placement. The macros take 16,034 um²
 (eleven 16.72 x 84 um RAMs, one 8.36 x 42 um RAM and one 8.36 x 28 um register
 file). The first full-size synthesis gave about 15,300 um² of cells after the
 scan swap, and placement adds about 4% in port buffers, the scan-enable tree
-and repair, so the core is sized for about 15,900 um² of cells and taps. That
-gives a core of 57,000 um², 293.8 x 196.0 um at 3:2 with the long side east to
-west, and a die 2.16 um larger on each side. Placement measures 55.8%.
+and repair, so the core is sized for about 15,900 um² of cells and taps.
+
+The die, which chip integration places, is exactly 3:2 with the long side
+east to west. Its height h follows from the core area A that 56% asks for and
+the margin m of 2.16 um on every side, (1.5 h - 2 m) (h - 2 m) = A. The core
+then starts 2.16 um from the south-west corner and takes whole rows (0.27 um)
+and sites (0.054 um) within the die less its margins, so the north and east
+margins come out slightly wider. For the frozen netlist this gives a die of
+300.252 x 200.168 um (60,100 um², aspect 1.5000) and a core of 295.920 x
+195.750 um (57,927 um²), with margins of 2.172 um east and 2.258 um north.
 
 9.2 Macro row
 -------------
@@ -473,7 +480,7 @@ east.
 
 A macro's pins are on one edge, so each pair faces one channel with its pins,
 and backs without pins abut. The row holds 183.9 um of macros, which leaves
-109.9 um for six channels of 18.3 um. The channels hold the read registers and
+112.0 um for six channels of 18.6 um. The channels hold the read registers and
 multiplexers of their macros. The equivalence table and the ring state sit in
 the east of the logic band, above the row, beside the run former and merger.
 The logic band above the row is 112 um tall.

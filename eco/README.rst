@@ -17,13 +17,16 @@ rule for every range below 327.68 m, and it has its own register, so writing
 RUN_BREAK never changes it. k is committed with the rest of the
 configuration and copied per bank with T0 when a sector opens.
 
-The threshold is an unsigned 17-bit sum, at most 131,070, and is never
-truncated. The run former shifts the range of each return by k in the stage
-that forms class_range, and registers the scaled range of the selected return
-beside it (class_scaled). The window stage then forms both bounds, R - T0 - S
-and R + T0 + S, as sums of three terms, in the stage ahead of the ring-state
-read as the base does for T = T0. Nothing is added between the ring-state
-read data and the decision flop (decide_match). k is the first member of the
+The threshold is an unsigned 17-bit sum, at most 131,070. The run former
+registers the scaled range R >> k beside class_range (class_scaled), loaded
+at every edge from the value that class_range takes at that edge, and with
+the k of the cycle before. k changes only when a sector starts, when the
+class stage is always empty, and the run former asserts this
+(a_scale_settled). The window stage adds T0 and the scaled range and feeds
+the low 16 bits of T to the base's two-term window sums. Bit 16 of T is
+registered as state_open, which widens the compare to every range. Nothing
+is added between the ring-state read data and the decision flop
+(decide_match) but the opening of the compares. k is the first member of the
 configuration structure, so no register bit of the base changes its place.
 The specification of the change is in the patched copies of the Tortosa-PCS
 plan (sections 5.2, 5.4 and 8) and the Tortosa-PCS interface (section 3).
@@ -43,7 +46,7 @@ File                         Added Removed Change
 ============================ ===== ======= ==================================================
 rtl/pcs_pkg.sv               2     0       run_scale as the first field, reset value 15
 rtl/pcs_ahb_regs.sv          5     0       RUN_SCALE at 0x090, written and read
-rtl/pcs_run_former.sv        18    7       k latched with T0, class_scaled, three-term bounds
+rtl/pcs_run_former.sv        46    10      k latched with T0, class_scaled, state_open
 rtl/pcs_ingest.sv            4     3       run_scale added to the unused fields of the fill
 model/pcs_model.py           10    4       RUN_SCALE register and the scaled threshold
 model/gen_cases.py           133   1       cases late_scale and late_config
@@ -136,29 +139,30 @@ late_config 3       Blocks whose steps continue only with T0 = 55 and k = 5, so 
 5. Results
 ==========
 
-``make eco-bench`` passes all 15 runs of the patched design.json in Verilator,
+``make eco-bench`` passes all 11 runs of the patched design.json in Verilator,
 and ``make eco-model-check`` passes with 8 of 8 frozen cases reproduced. The
 runs are listed below, with the times of one run on this machine.
 
 =========================================== ======== ====================================
 Run                                         Time (s) Result
 =========================================== ======== ====================================
-workload                                    0.57     pass, 329 cycles a column (base 329)
-review_scenes                               0.65     pass
-overflow                                    0.28     pass
-malformed                                   0.41     pass
-config                                      0.45     pass
-degenerate                                  0.30     pass
-backpressure, seed 7                        0.19     pass
-tables, seed 11                             0.23     pass
-reset_core                                  0.29     pass
-reset_ahb                                   0.13     pass
-reset_both, seed 3, random start            1.10     pass
-backpressure, review_scenes, seed 5         0.54     pass
-late_scale                                  0.24     pass
-late_config                                 0.09     pass, commit at label beats 566 to 584
-backpressure, late_scale, seed 13           0.31     pass
+workload                                    0.56     pass, 329 cycles a column (base 329)
+review_scenes                               0.67     pass
+cases overflow, malformed, config,          0.96     pass, each case from its own reset
+degenerate
+backpressure, seed 7                        0.15     pass
+tables, seed 11                             0.13     pass
+reset_core                                  0.30     pass
+reset_ahb                                   0.10     pass
+reset_both, seed 3, random start            0.50     pass
+backpressure, review_scenes, seed 5         0.47     pass
+late (late_scale, then late_config)         0.25     pass, commit at label beats 566 to 584
+backpressure, late_scale, seed 13           0.21     pass
 =========================================== ======== ====================================
+
+The sign-off command allows at most twelve runs, so the late revision plays
+the four short base cases in one run and both late tests in another. Each
+case of such a run starts from both resets.
 
 6. Faults seen
 ==============
@@ -196,35 +200,36 @@ Threshold wrapped to 16 bits                late_scale: ``lbl case late_scale be
                                             0x800008020003``
 class_scaled always from the first return   late_scale: ``lbl case late_scale beat 5248
                                             (sector 5): expected ... 0x8000000008080100, got
-                                            ... 0x8000000008080300``
+                                            ... 0x8000000008080300`` (design of the second
+                                            trial)
 =========================================== ====================================================
 
-7. Open points
-==============
+7. Layout
+=========
 
-The layout trial of ``make eco-layout`` on the routed base gives the figures
-below for the committed patch. The trials that led to it are recorded in
-"Run record: second trial of the late ECO".
+``make eco-layout`` builds the late netlist as the routed base netlist plus a
+patch (``patch_netlist.py``): new registers beside base neighbours on their
+clock leaves and in their scan chains, copies of their neighbours' load
+logic, and the small modules in ``logic/``, each synthesized on its own. The
+routed base takes it through the layout tool's netlist update with every
+base cell locked and repair off. The figures of the committed design are
+given below. The trials are recorded in "Run record: third trial of the late
+ECO".
 
-============================================ ===========
+============================================ ==============================
 Figure                                       Late
-============================================ ===========
-New registers                                40
-Cells added, removed                         479, 127
-Base cells moved                             65
-Setup WNS, global routes, SS                 -621.7 ps
-Hold WNS, global routes                      +9.3 ps
-Router violations, first, last               264, 0
-============================================ ===========
+============================================ ==============================
+New registers                                41
+Cells added, removed                         210, 7
+Base cells moved, resized                    0, 0
+Setup WNS at SS, routed, own extraction      -104.7 ps (state_high)
+Hold WNS at FF, routed, both modes           +5.7 ps
+Router violations at the end                 0
+============================================ ==============================
 
-The late revision misses the limit of 250 cells added or moved, and it misses
-setup without repair. The worst paths are not in the change. Synthesis of the
-whole design builds the two compares against the merge threshold
-(height_close and decide_below) anew, and the update takes about 165 gates
-for them. The window bounds miss by 109.3 ps and class_scaled by 195.6 ps
-after routing. The netlist that the layout takes must keep the base's gates
-outside the change, so the new logic has to be added to the base netlist
-instead of synthesizing the whole design again.
+The late revision meets the limit of 250 cells added, moved or resized, and
+misses setup at SS by 104.7 ps in the window stage. It is not signed off,
+and the miss stands in signoff/pending.
 
 8. Own layout checks
 ====================
