@@ -198,6 +198,9 @@ RUN_BREAK[19:16] also written into k        tables: ``RUN_SCALE after a RUN_BREA
 Threshold wrapped to 16 bits                late_scale: ``lbl case late_scale beat 4224
                                             (sector 4): expected ... 0x800008020001, got ...
                                             0x800008020003``
+a_scale_settled asking for height_valid     every run, at its first sector start: ``Assertion
+                                            failed in pcs_tb.dut.u_run_former.a_scale_settled``,
+                                            11 of 11 runs failed
 class_scaled always from the first return   late_scale: ``lbl case late_scale beat 5248
                                             (sector 5): expected ... 0x8000000008080100, got
                                             ... 0x8000000008080300`` (design of the second
