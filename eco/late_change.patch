@@ -139,7 +139,7 @@
  
  9. Floorplan
  ============
-@@ -504,105 +527,8 @@
+@@ -511,105 +534,8 @@
  10. Size
  ========
  
