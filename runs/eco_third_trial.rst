@@ -69,6 +69,8 @@ C3    C2 with loads weighed over sources and the        207   19      0     -345
       layout tool's placement anneal
 D1    Netlist update with the buffers of C2 taken out   201   10      0     -165.9     +8.0
 B2    B1 again, committed                               210   7       0     -104.7     +5.7
+B3    B2 with a faster adder (63 cells, bits 8 to 15    229   11      1     -116.5     +5.6
+      due together)
 ===== ================================================ ===== ======= ===== ========== ========
 
 The netlist update (A and B) rebuilds part of the adder with inverters of its
