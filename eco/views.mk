@@ -17,9 +17,10 @@ $(ECO_FLOW)/gds.stamp: FORCE | $(ECO_FINAL)/$(TOP).odb
 
 # KLayout merges the late DEF with the kit's cell layouts, as for the base.
 $(ECO_FINAL)/$(TOP).gds: $(ECO_FLOW)/gds.stamp
-	klayout -zz -rd def_file=$(ECO_FINAL)/$(TOP).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	FLOW_VTS="$(ECO_VTS)" klayout -zz -rd def_file=$(ECO_FINAL)/$(TOP).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 	    -r flow/stream_gds.py > $(ECO_FLOW)/logs/12_gds.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/12_gds.log; exit 1; }
 	@grep '^stream:' $(ECO_FLOW)/logs/12_gds.log
+	@grep -q '^stream: wrote' $(ECO_FLOW)/logs/12_gds.log || { echo "eco-gds: no GDS written"; exit 1; }
 
 eco-gds: $(ECO_FINAL)/$(TOP).gds
 

@@ -159,6 +159,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.stamp
 	klayout -zz -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 	    -r flow/stream_gds.py > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/12_gds.log; exit 1; }
 	@grep '^stream:' $(FLOW_LOGS)/12_gds.log
+	@grep -q '^stream: wrote' $(FLOW_LOGS)/12_gds.log || { echo "gds: no GDS written"; exit 1; }
 
 # OpenROAD draws the final DEF, and Pillow scales the picture down.
 $(FLOW_DIR)/$(TOP).png: $(FLOW_DIR)/picture.stamp
