@@ -7,7 +7,7 @@ ECO_FLOW  := build/eco/flow
 ECO_FINAL := $(ECO_FLOW)/final
 ECO_RTL    = $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/src/design.json"))["files"]))'))
 
-.PHONY: eco-synth eco-layout eco-routed-timing eco-frozen
+.PHONY: eco-synth eco-layout eco-routed-timing eco-frozen eco-equivalence
 
 # ============================================================================
 # Netlist
@@ -101,3 +101,9 @@ eco-routed-timing: $(ECO_FINAL)/$(TOP).odb
 # The frozen table of the late sign-off, from the layout's record of its cells
 eco-frozen: $(ECO_FINAL)/$(TOP).odb
 	python3 eco/frozen_except.py $(ECO_FLOW)/reports/eco_cells.rpt $(FINAL_DIR)/$(TOP).def signoff/pcs_eco_frozen.toml
+
+# The routed late netlist proved against the late RTL by the equivalence
+# checker, with the flavours of the patch
+eco-equivalence: $(ECO_FINAL)/$(TOP).odb
+	$(MAKE) -o $(ECO_FLOW)/6_detail_place.odb FLOW_DIR=$(ECO_FLOW) FLOW_VTS="$(ECO_VTS)" RTL_FILES="$(ECO_RTL)" \
+	    EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v equivalence
