@@ -32,4 +32,10 @@ Second routed layout   routed, filled,   32.5      0         9.8        7       
 Sign-off at RTL        routed, filled,   42.4      0         9.1        10        0      58,044 core, 32,653
 freeze, clean rebuild  streamed, signed                                                  cells and macros
                        off
+Sign-off on the 3:2    routed, filled,   45.7      0         7.9        2         0      57,926 core, 32,891
+die, clean rebuild     streamed, signed                                                  cells and macros
+                       off
+Late ECO, third        late layout,      -104.7    --        5.7        --        0      210 cells added, 7
+trial (B2)             routed, own                                                       removed, 0 moved
+                       timing
 =====================  ================  ========  ========  =========  ========  =====  ======================
