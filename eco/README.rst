@@ -231,8 +231,13 @@ Router violations at the end                 0
 ============================================ ==============================
 
 The late revision meets the limit of 250 cells added, moved or resized, and
-misses setup at SS by 104.7 ps in the window stage. It is not signed off,
-and the miss stands in signoff/pending.
+misses setup at SS by 104.7 ps in the window stage by the layout's own
+report. ``make eco-signoff`` at commit ``b971ca6`` laid the same netlist out
+again (210 added, 7 removed, 1 moved) and gave SIGNOFF FAIL: 26 checks
+passed, the frozen table, the cell goal (211) and the proofs against the
+late RTL among them; setup at SS failed by 66.5 ps, the slew limit on 28
+pins, the port buffers of ahb_hwdata[3:0], and the mutants with 25 of 30.
+These stand in signoff/pending.
 
 8. Own layout checks
 ====================

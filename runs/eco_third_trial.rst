@@ -116,3 +116,35 @@ Hold at FF is met in both modes (+5.7 ps). The own checks of the late layout
 pass on B2: special wiring and macros unchanged, every new flop on a base
 leaf and in a chain, the scan shift simulation of its netlist (16 of 16
 chains) and the four-state reset check of the late RTL.
+
+6. Sign-off of the committed design
+===================================
+
+``make eco-signoff SIGNOFF_ARGS=--record`` ran at commit ``b971ca6`` on the
+build of the base's clean sign-off. The layout came out as B1 (210 added, 7
+removed, 1 moved, -89.1 ps by its own report). The sign-off gave:
+
+.. code-block:: none
+
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 41 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   FAIL  electrical   8 of 13 items passed
+           fail slew/func/SS: 28 pins over; worst eco17445/A 0.5674 ns (at most 0.32)
+           fail port_buffers: ahb_hwdata[0], ahb_hwdata[1], ahb_hwdata[2], ahb_hwdata[3]
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.066464 ns, run_break[4] to state_high[15]
+   SIGNOFF FAIL pcs_eco (not signed off): 26 passed; failed: mutants,
+           electrical; open: slack
+
+The goal eco_cells read 211 of 250. Hold is +20.7 ps at SS and +4.0 ps at FF
+in both modes, IR drop 1.38 % on VDD and 1.51 % on VSS. The slew misses sit
+on the inverters that the netlist update added and on the new RUN_SCALE
+register outputs, and the update tied the patch to the data ports before
+their buffers. Neither was repaired, since every buffer or resized cell
+counts against the limit. The own checks of the late revision passed in the
+same make: layout, scan shift (16 of 16), reset (0 unknown) and the
+run-break margin (274.2 ps).
