@@ -115,27 +115,27 @@
 +that each bank copies when its sector opens, like T0, so a commit during a
 +label pass never mixes the T0 of one configuration with the k of another.
 +
-+The run former forms the window from R - T to R + T, clamped to 0 and 65,535,
-+in the stage before the ring-state read, as the base does with T = T0. The
-+scaled range R >> k is registered beside R as class_scaled. It is loaded at
-+every edge from the values that R and k take at that edge, so it needs no
-+enable and always equals R >> k, and the shifter works in the ground-test
-+stage, on the range that the ground test selects. The window stage adds T0
-+and the scaled range in a ripple adder whose bits meet the window's own
-+carry chain in step, so each bound keeps its two-term sum. The bounds take
-+the low 16 bits of T, and bit 16 of T is registered as state_open, which
-+makes the compare accept every range. This equals the window of the whole
-+17-bit T, because a range difference is never over 65,535. The path from the
-+ring-state read data to the decision meets only the same two comparators as
-+in the base, which keeps 294.5 ps of setup slack at SS there.
++The run former forms the window from R - T to R + T, clamped to 0 and
++65,535, in the stage before the ring-state read, as the base does with T =
++T0. The scaled range R >> k is registered beside R as class_scaled. It is
++loaded at every edge from the values that R and k take at that edge, so it
++needs no enable and always equals R >> k, and the shifter works in the
++ground-test stage, on the range that the ground test selects. The window
++stage forms the bounds R + T and R - T from three terms, R, T0 and the
++scaled range, in 18 bits, and clamps them as the base does, so a threshold
++over 65,535 opens the window to every range. In the netlist the three terms
++meet in one row of full adders ahead of the window's own carry chains, so
++each chain keeps its two-term form and gains one adder delay. The path from
++the ring-state read data to the decision meets only the same two comparators
++as in the base, which keeps 294.5 ps of setup slack at SS there.
 +
 +The change adds four register bits on hclk, four in the held commit data,
 +four in the core shadow, four in each bank's copy, four in the run former,
-+16 for the scaled range and one for state_open, 41 flops in all, with one
-+16-bit shifter, one 16-bit adder and the forcing of the two bounds. k is the
-+first member of the configuration structure, so no register bit of the base
-+changes its place. The new flops are clocked like their neighbours in the
-+same structures, so no clock gate is added.
++and 16 for the scaled range, 40 flops in all, with one 16-bit shifter and
++one row of full adders for each bound. k is the first member of the
++configuration structure, so no register bit of the base changes its place.
++The new flops are clocked like their neighbours in the same structures, so
++no clock gate is added.
  
  9. Floorplan
  ============
@@ -655,17 +655,7 @@
        class_points      <= 2'(point_use[0]) + 2'(point_use[1]);
        class_ground      <= point_ground;
        class_unclustered <= point_obstacle[0] && point_obstacle[1] && !height_close;
-@@ -418,6 +445,9 @@
-   logic [17:0]        break_high;
-   logic [15:0]        state_low;
-   logic [15:0]        state_high;
-+  logic               state_open;
-+  logic [15:0]        match_low;
-+  logic [15:0]        match_high;
-   logic [1:0]         state_match;
-   logic [16:0]        below_gap;
-   logic [15:0]        below_range;
-@@ -425,20 +455,25 @@
+@@ -425,10 +452,11 @@
  
    assign ring_label = state_word[0] ? ring_read_data[55:48] : ring_read_data[23:16];
  
@@ -673,40 +663,14 @@
 -  // read, so the read data meets only two comparators before decide_match.
 -  // The threshold may use only the point's own range and the bank's settings.
 -  assign break_threshold = 17'(run_break);
--  assign break_low       = 18'(class_range) - 18'(break_threshold);
--  assign break_high      = 18'(class_range) + 18'(break_threshold);
 +  // The window R - T to R + T, with T = T0 + (R >> k), is registered a stage
 +  // ahead of the ring-state read, so the read data meets only two comparators
-+  // before decide_match. The bounds take the low 16 bits of T, and its 17th
-+  // bit is registered as state_open, which widens the window to every range.
-+  // This equals the window of the whole 17-bit T, because a range difference
-+  // is never over 65,535.
++  // before decide_match. T has 17 bits and the bounds 18, so a threshold over
++  // 65,535 clamps the window to every range.
 +  assign break_threshold = 17'(run_break) + 17'(class_scaled);
-+  assign break_low       = 18'(class_range) - 18'(break_threshold[15:0]);
-+  assign break_high      = 18'(class_range) + 18'(break_threshold[15:0]);
-+  assign match_low       = state_open ? 16'd0 : state_low;
-+  assign match_high      = state_open ? 16'hFFFF : state_high;
+   assign break_low       = 18'(class_range) - 18'(break_threshold);
+   assign break_high      = 18'(class_range) + 18'(break_threshold);
  
-   // Both rings of the read word are compared, and the ring is chosen after
-   // the compare, to keep the word select off the run break path.
-   always_comb begin
-     for (int half = 0; half < 2; half++)
-       state_match[half] = ring_read_data[32*half+24]
--                          && ring_read_data[32*half +: 16] >= state_low
--                          && ring_read_data[32*half +: 16] <= state_high;
-+                          && ring_read_data[32*half +: 16] >= match_low
-+                          && ring_read_data[32*half +: 16] <= match_high;
-     below_gap = 17'(state_range) - 17'(below_range);
-     if (below_gap[16])
-       below_gap = -below_gap;
-@@ -461,6 +496,7 @@
-       state_range       <= class_range;
-       state_low         <= break_low[17:16] != 2'd0 ? 16'd0 : break_low[15:0];
-       state_high        <= break_high[17:16] != 2'd0 ? 16'hFFFF : break_high[15:0];
-+      state_open        <= break_threshold[16];
-       state_points      <= class_points;
-       state_ground      <= class_ground;
-       state_unclustered <= class_unclustered;
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -103,7 +103,8 @@

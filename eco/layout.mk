@@ -22,9 +22,10 @@ eco-synth: $(ECO_STAMP)
 # beside their base neighbours and the small modules of eco/logic, each
 # synthesized on its own.
 # The patch may use SLVT cells, which the base leaves out, on its paths
-# into the window, so its layout steps read that flavour too.
+# into the window, so its layout steps read that flavour too. The window's
+# compressor is written cell by cell in eco/patch_netlist.py.
 ECO_VTS       := $(FLOW_VTS) SL
-ECO_LOGIC     := pcs_eco_regs pcs_eco_shift pcs_eco_sum
+ECO_LOGIC     := pcs_eco_regs pcs_eco_shift
 ECO_LOGIC_DIR := $(ECO_FLOW)/logic
 ECO_LIBERTY   := $(foreach vt,$(ECO_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -39,16 +40,6 @@ $(ECO_LOGIC_DIR)/%.stamp: FORCE
 
 $(ECO_LOGIC_DIR)/%.v: $(ECO_LOGIC_DIR)/%.stamp
 	$(call eco_logic_recipe,eco/logic/$*.sv,eco/logic/$*.sdc,$@,$(ECO_FLOW)/logs/logic_$*.log)
-
-# The threshold leaves each bit in the polarity that the base window reads.
-$(ECO_FLOW)/polarity.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
-	$(call stamp,$(FINAL_DIR)/$(TOP).v eco/patch_netlist.py,)
-
-$(ECO_FLOW)/window_polarity.txt: $(ECO_FLOW)/polarity.stamp
-	python3 eco/patch_netlist.py --base $(FINAL_DIR)/$(TOP).v --polarity > $@
-
-$(ECO_LOGIC_DIR)/pcs_eco_sum.v: $(ECO_LOGIC_DIR)/pcs_eco_sum.stamp $(ECO_FLOW)/window_polarity.txt
-	$(call eco_logic_recipe,eco/logic/pcs_eco_sum.sv,eco/logic/pcs_eco_sum.sdc,$@,$(ECO_FLOW)/logs/logic_pcs_eco_sum.log,$$(cat $(ECO_FLOW)/window_polarity.txt))
 
 $(ECO_FLOW)/netlist.stamp: FORCE | eco-synth $(FINAL_DIR)/$(TOP).odb $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .v,$(ECO_LOGIC)))
 	$(call stamp,$(ECO_FLOW)/synth/$(TOP).v $(FINAL_DIR)/$(TOP).v eco/patch_netlist.py eco/scan_netlist.py \

@@ -29,10 +29,8 @@ CONFIG_GROUPS = ("u_ahb_regs.config_q", "u_cdc.commit_data", "u_cdc.cfg_shadow",
                  "u_sector_seq.bank_cfg[0]", "u_sector_seq.bank_cfg[1]")
 SCALE_BITS = range(505, 509)
 
-# The window's own buffers on run_break stay in the late layout: with them
-# taken out, the threshold had to drive the window's far gates itself, and
-# setup at SS fell from -89 to -166 ps.
-PASS_BUFFERS = False
+# The window's compressor and clamp are on the bounds' critical paths.
+WINDOW_VT = "SL"
 
 
 class Netlist:
@@ -320,37 +318,172 @@ def evaluate(netlist, functions, net, values, cone):
     return values[net]
 
 
-def window_leaves(netlist):
-    """Window gates that read each run_break bit, with the inversions between.
+def register_qn(netlist, group, bit):
+    return netlist.net(netlist.registers(re.escape(f"u_run_former.{group}[{bit}]") + r"\$.*")[0], "QN")
 
-    Buffers and inverters that serve only the window are passed through, and
-    are returned apart, since the threshold takes their place."""
+
+def read_term(netlist, net, sources):
+    """The register bit that a net carries through buffers and inverters, and
+    whether it carries the true value (the registers give QN)."""
+    for source, parity in through_buffers(netlist, net):
+        if source in sources:
+            return sources[source], bool(parity)
+    return None, None
+
+
+def polar_net(netlist, qn, want_true, inverted):
+    """A net with a register's true or inverted value, from the window's own
+    inverters where it has one."""
+    if not want_true:
+        return qn
+    for load, _ in netlist.loads[qn]:
+        cell, pins = netlist.instances[load][:2]
+        if cell.startswith("INV") and pins.get("Y"):
+            return pins["Y"]
+    return true_net(netlist, qn, inverted)
+
+
+def window_chains(netlist, functions, inverted):
+    """The two carry chains of the base window, bit by bit.
+
+    Each full adder or majority gate of the window that reads class_range[i]
+    and run_break[i] belongs to bit i of the high chain when it reads both in
+    one polarity, and of the low chain otherwise."""
     ends = [netlist.net(name, "D") for name in
             netlist.registers(r"u_run_former\.state_(low|high)\[\d+\]\$.*")]
     window = netlist.fan_in(ends)
-    leaves = []
-    passed = []
+    sources = {}
     for bit in range(16):
-        register = netlist.registers(re.escape(f"u_run_former.run_break[{bit}]") + r"\$.*")[0]
-        stack = [(netlist.net(register, "QN"), 0)]
-        found = []
-        while stack:
-            net, parity = stack.pop()
-            for load, pin in netlist.loads[net]:
-                if load not in window:
-                    continue
-                cell, pins = netlist.instances[load][:2]
-                output = pins.get("Y")
-                if PASS_BUFFERS and cell.startswith(("BUF", "HB", "INV")) and output \
-                        and all(other in window for other, _ in netlist.loads[output]):
-                    passed.append(load)
-                    stack.append((output, parity ^ cell.startswith("INV")))
-                else:
-                    found.append((load, pin, parity))
-        if not found or len({parity for _, _, parity in found}) != 1:
-            sys.exit(f"patch netlist: the window reads run_break[{bit}] in {len(found)} gates of mixed polarity")
-        leaves.append(found)
-    return window, leaves, passed
+        sources[register_qn(netlist, "class_range", bit)] = ("range", bit)
+        sources[register_qn(netlist, "run_break", bit)] = ("break", bit)
+    slices = {side: {bit: {"readers": [], "terms": None} for bit in range(16)} for side in ("high", "low")}
+    polarity = {}
+    for name in sorted(window):
+        cell, pins = netlist.instances[name][:2]
+        if not cell.startswith(("FA", "MAJ")):
+            continue
+        read = {}
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                continue
+            term, true_value = read_term(netlist, net, sources)
+            if term:
+                read[term[0]] = (term[1], pin, net, true_value)
+        if set(read) != {"range", "break"}:
+            continue
+        (range_bit, x_pin, x_net, x_true), (break_bit, r_pin, r_net, r_true) = read["range"], read["break"]
+        if range_bit != break_bit:
+            sys.exit(f"patch netlist: window gate {name} reads range bit {range_bit} and break bit {break_bit}")
+        bit = range_bit
+        side = "high" if x_true == r_true else "low"
+        if polarity.setdefault(bit, r_true) != r_true:
+            sys.exit(f"patch netlist: the window reads run_break[{bit}] in both polarities")
+        entry = slices[side][bit]
+        if entry["terms"] is None or cell.startswith("FA"):
+            entry["terms"] = (x_net, r_net)
+        chain_pin = next(pin for pin in pins if pin not in OUTPUT_PINS and pin not in (x_pin, r_pin))
+        entry["readers"].append((name, x_pin, r_pin))
+        entry.setdefault("chain_pins", []).append((name, chain_pin))
+        if cell.startswith("FA"):
+            entry["adder"] = name
+    for bit in range(1, 16):
+        for side in slices:
+            if not slices[side][bit]["readers"]:
+                sys.exit(f"patch netlist: no {side} chain gate reads bit {bit} of the window")
+        if polarity[bit] == polarity.get(bit - 1, not polarity[bit]) and bit > 1:
+            sys.exit(f"patch netlist: the window's polarity does not alternate at bit {bit}")
+
+    # Bit 0 has no adder: its terms come from the registers in the polarity
+    # opposite to bit 1's, so that the carry into bit 1 leaves right.
+    polarity[0] = not polarity[1]
+    range_qn = register_qn(netlist, "class_range", 0)
+    break_qn = register_qn(netlist, "run_break", 0)
+    r_net = polar_net(netlist, break_qn, polarity[0], inverted)
+    slices["high"][0]["terms"] = (polar_net(netlist, range_qn, polarity[0], inverted), r_net)
+    slices["low"][0]["terms"] = (polar_net(netlist, range_qn, not polarity[0], inverted), r_net)
+
+    # Bit 0's own gates: their support is the two registers' bit 0. Of their
+    # nets that leave them, the sum bits go on to the bounds and the carries
+    # into the chains' bit 1.
+    leaves = {range_qn, break_qn}
+    supports = {}
+
+    def support(net):
+        if net not in supports:
+            driver = netlist.drivers.get(net)
+            if net in leaves or driver is None or driver[0] not in window:
+                supports[net] = frozenset([net])
+            else:
+                found = frozenset()
+                for pin, source in netlist.instances[driver[0]][1].items():
+                    if pin not in OUTPUT_PINS:
+                        found |= support(source)
+                supports[net] = found
+        return supports[net]
+
+    group = set()
+    for name in window:
+        for pin, net in netlist.instances[name][1].items():
+            if pin in OUTPUT_PINS and support(net) <= leaves:
+                group.add(name)
+    chain_in = {(name, pin) for side in slices for name, pin in slices[side][1]["chain_pins"]}
+    sums = []
+    for name in sorted(group):
+        for pin, net in netlist.instances[name][1].items():
+            if pin not in OUTPUT_PINS:
+                continue
+            outside = [(load, load_pin) for load, load_pin in netlist.loads[net] if load not in group]
+            if not outside:
+                continue
+            table = tuple(evaluate(netlist, functions, net, {range_qn: not a, break_qn: not b}, window)
+                          for a in (False, True) for b in (False, True))
+            if table in ((False, True, True, False), (True, False, False, True)):
+                sums.append((net, table[0]))
+            elif table in ((False, False, True, True), (True, True, False, False),
+                           (False, True, False, True), (True, False, True, False)):
+                continue
+            elif not all(entry in chain_in for entry in outside):
+                sys.exit(f"patch netlist: bit 0 net {net} of the window leaves for {outside}")
+    if not sums:
+        sys.exit("patch netlist: no sum of bit 0 found in the window")
+
+    # Bit 15 of each chain ends in its carry out, as the adder's inverted
+    # carry and as majority gates.
+    for side in slices:
+        top = slices[side][15]
+        adder = top.get("adder")
+        if adder is None:
+            sys.exit(f"patch netlist: the {side} chain has no adder at bit 15")
+        out_n = netlist.instances[adder][1].get("CON")
+        top["carry_out_n"] = out_n if out_n and netlist.loads.get(out_n) else None
+        top["carry_nets"] = []
+        for name, _, _ in top["readers"]:
+            cell, pins = netlist.instances[name][:2]
+            if cell.startswith("FA"):
+                if top["carry_out_n"]:
+                    top["carry_nets"].append((pins["CON"], not polarity[15]))
+            else:
+                top["carry_nets"].append((pins["Y"], polarity[15] != cell.startswith("MAJI")))
+    return window, polarity, slices, {"sums": sums}
+
+
+def sweep(netlist, window):
+    """Removes window gates whose outputs no longer reach a load."""
+    removed = []
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(window):
+            if name not in netlist.instances or name in netlist.added:
+                continue
+            cell, pins = netlist.instances[name][:2]
+            outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+            if outputs and not any(netlist.loads.get(net) for net in outputs) \
+                    and not any(net in netlist.ports for net in outputs):
+                netlist.remove(name)
+                removed.append(name)
+                changed = True
+    return removed
 
 
 def main():
@@ -361,17 +494,10 @@ def main():
     parser.add_argument("--out", required=False)
     parser.add_argument("--report", required=False)
     parser.add_argument("--chains", required=False, help="chain report to write")
-    parser.add_argument("--polarity", action="store_true",
-                        help="print only the threshold bits that the window reads true")
     parser.add_argument("--liberty", nargs="+", required=False, help="cell libraries, for the functions of gates")
     args = parser.parse_args()
 
     netlist = Netlist(args.base)
-    if args.polarity:
-        _, leaves, _ = window_leaves(netlist)
-        mask = sum(1 << bit for bit, found in enumerate(leaves) if found[0][2] == 1)
-        print(f"TRUE_BITS=16'h{mask:04X}")
-        return
     _, _, late, _ = read(args.late)
     # Synthesis names a register by its RTL name and the kind it inferred,
     # and the kind may change where the late RTL shares a register's next
@@ -397,9 +523,11 @@ def main():
     report = []
     flops = {}
 
-    def add_flop(name, sibling, d_net, qn=None):
+    def add_flop(name, sibling, d_net, qn=None, drive=None):
         """A new scan flop beside its sibling: its clock, scan enable and chain place."""
         cell, pins = netlist.register(sibling)[:2]
+        if drive:
+            cell = re.sub(r"x\d+_", f"x{drive}_", cell)
         qn = qn or netlist.new_net("q")
         number = chain_of[sibling]
         order = chains[number]
@@ -453,8 +581,8 @@ def main():
                 leaf[netlist.net(name, "QN")] = flops[field(group, bit)]
         return leaf
 
-    def seat(name, sibling, d_net):
-        return add_flop(name, sibling, d_net, flops[name])
+    def seat(name, sibling, d_net, drive=None):
+        return add_flop(name, sibling, d_net, flops[name], drive)
 
     # Each copy stage loads like its neighbours, so its D logic is the
     # exclusive cone of a base bit of the same stage and kind.
@@ -508,7 +636,10 @@ def main():
     for bit in range(4):
         name = field("u_ahb_regs.config_q", SCALE_BITS[bit])
         sibling = sibling_of("u_ahb_regs.config_q", SCALE_BITS[bit], re.search(r"(\$.*)$", name).group(1))
-        seat(name, sibling, scale_d[bit])
+        # RUN_SCALE drives the commit copy in the crossing, the read mux and
+        # the next chain flop, all far from the register file's rows, and a
+        # flop of the siblings' size left 530 ps of slew on that net.
+        seat(name, sibling, scale_d[bit], drive=4)
 
     # ------------------------------------------------------------------
     # Scaled range beside class_range
@@ -531,123 +662,122 @@ def main():
         scaled_qn.append(add_flop(name, sibling, scaled_d[bit]))
 
     # ------------------------------------------------------------------
-    # Threshold into the window
+    # Three-term window
     # ------------------------------------------------------------------
 
-    # The window's gates read run_break through buffers and inverters of
-    # their own. The threshold takes the place of that tree, each bit in the
-    # polarity that its gates read, and the tree's cells go.
-    window, leaves, passed = window_leaves(netlist)
-    ports = {}
-    moved = []
-    for bit in range(16):
-        register = netlist.registers(re.escape(f"u_run_former.run_break[{bit}]") + r"\$.*")[0]
-        ports[f"break_n[{bit}]"] = netlist.net(register, "QN")
-        ports[f"scaled_n[{bit}]"] = scaled_qn[bit]
-        threshold = netlist.new_net("threshold")
-        ports[f"threshold[{bit}]"] = threshold
-        for load, pin, parity in leaves[bit]:
-            netlist.connect(load, pin, threshold)
-            moved.append(f"{load}/{pin}")
-    for name in reversed(passed):
-        netlist.remove(name)
-    carry = netlist.new_net("carry")
-    ports["carry_n"] = carry
-    counts["pcs_eco_sum"] = place_module(netlist, Path(args.logic) / "pcs_eco_sum.v", ports, "sum")
-    report.append(f"window inputs moved to the threshold {len(moved)}, buffers of run_break removed {len(passed)}")
-
-    # state_open loads like state_range[0], with the carry in place of
-    # class_range[0].
-    name = late_name(r"u_run_former\.state_open\$.*")
-    sibling = netlist.registers(r"u_run_former\.state_range\[0\]\$.*")[0]
-    source = netlist.net(netlist.registers(r"u_run_former\.class_range\[0\]\$.*")[0], "QN")
-    open_qn = netlist.new_net("q")
-    d_net, size, leaves = clone_cone(netlist, sibling, open_qn, {source: carry}, "open", inverted)
-    if source not in leaves:
-        sys.exit("patch netlist: the load logic of state_range[0] does not read class_range[0]")
-    counts["u_run_former.state_open"] = size
-    made = add_flop(name, sibling, d_net, open_qn)
-
-    # ------------------------------------------------------------------
-    # Comparators opened by state_open
-    # ------------------------------------------------------------------
-
-    # Each of the four comparators of the decision (low and high bound, two
-    # rings of the read word) ends in one net whose support is its bound's
-    # 16 registers and 16 bits of the read data. With the bound at its open
-    # value that net is constant, and state_open forces it there.
+    # The base window has two ripple chains of full adders, R + T0 for the
+    # high bound and ~R + T0 for the low one (R - T0 = ~(~R + T0)). Bit i of
+    # each chain reads R and T0 in one polarity, which alternates from bit to
+    # bit, because a full adder's carry leaves inverted. The late bounds are
+    # R + T0 + S and ~R + T0 + S, with S the scaled range. Each base adder
+    # keeps its place and its R and T0 inputs, takes bit i of S on its carry
+    # input and so compresses the three terms to a sum and a carry bit. A new
+    # chain of SLVT adders beside it then adds the sum and carry vectors as
+    # the base chain added R and T0, and drives the base chain's outputs. The
+    # sum of the low side's compressor is the high chain's sum in the
+    # polarity that the high chain wants, and the reverse, so no inverter is
+    # needed between them. Each chain's carry out is joined by the carry
+    # vector's bit 16 for the clamp.
     functions = read_functions(args.liberty)
-    decide = netlist.registers(r"u_run_former\.decide_match\$.*")[0]
-    cone = netlist.fan_in([netlist.net(decide, "D")])
-    leaves = {}
-    for side in ("low", "high"):
-        for name in netlist.registers(re.escape(f"u_run_former.state_{side}[") + r"\d+\]\$.*"):
-            leaves[netlist.net(name, "QN")] = side
-    supports = {}
+    cells = len(netlist.added)
+    window, polarity, slices, bit0 = window_chains(netlist, functions, inverted)
+    sides = ("high", "low")
+    other = {"high": "low", "low": "high"}
+    if not polarity[1] or not polarity[15]:
+        sys.exit("patch netlist: the window reads bit 1 or bit 15 inverted, which the patch does not cover")
 
-    def support(net):
-        if net not in supports:
-            driver = netlist.drivers.get(net)
-            if net in leaves or driver is None or driver[0] not in cone:
-                supports[net] = frozenset([net])
-            else:
-                found = frozenset()
-                for pin, source in netlist.instances[driver[0]][1].items():
-                    if pin not in OUTPUT_PINS:
-                        found |= support(source)
-                supports[net] = found
-        return supports[net]
+    scaled = [true_net(netlist, scaled_qn[bit], inverted) if polarity[bit] else scaled_qn[bit]
+              for bit in range(16)]
 
-    sys.setrecursionlimit(100000)
-    groups = defaultdict(list)
-    for name in cone:
-        for pin, net in netlist.instances[name][1].items():
-            if pin not in OUTPUT_PINS:
-                continue
-            found = support(net)
-            sides = {leaves[leaf] for leaf in found if leaf in leaves}
-            bound = [leaf for leaf in found if leaf in leaves]
-            others = [leaf for leaf in found if leaf not in leaves]
-            if len(sides) == 1 and len(bound) == 16 and len(others) == 16:
-                groups[found].append(net)
-    if len(groups) != 4:
-        sys.exit(f"patch netlist: {len(groups)} comparators found in the decision, not 4")
-    forced = []
-    for found, nets in groups.items():
-        members = set(nets)
+    def drive(name, pin, net):
+        pins = netlist.instances[name][1]
+        old = pins.get(pin)
+        if old is not None and netlist.drivers.get(old) == (name, pin):
+            del netlist.drivers[old]
+        pins[pin] = net
+        netlist.drivers[net] = (name, pin)
+        netlist.changed.add(name)
 
-        def feeds_group(net):
-            return any(output in members for load, _ in netlist.loads[net]
-                       for pin, output in netlist.instances[load][1].items() if pin in OUTPUT_PINS)
+    # Compressors: bit 0 is new, bits 1 to 15 are the base adders
+    sums = {}
+    carries = {}
+    outputs = {}
+    for side in sides:
+        x_net, r_net = slices[side][0]["terms"]
+        sums[side, 0] = netlist.new_net(f"window_sum_{side}")
+        carries[side, 1] = netlist.new_net(f"window_carry_{side}")
+        netlist.add(f"FAx1_ASAP7_75t_{WINDOW_VT}", f"eco_window_{side}_0",
+                    {"A": x_net, "B": r_net, "CI": scaled[0], "SN": sums[side, 0], "CON": carries[side, 1]})
+        for bit in range(1, 16):
+            entry = slices[side][bit]
+            adder = entry["adder"]
+            pins = netlist.instances[adder][1]
+            chain_pin = dict(entry["chain_pins"])[adder]
+            outputs[side, bit] = (pins["SN"], pins.get("CON"))
+            netlist.connect(adder, chain_pin, scaled[bit])
+            sums[side, bit] = netlist.new_net(f"window_sum_{side}")
+            carries[side, bit + 1] = netlist.new_net(f"window_carry_{side}")
+            drive(adder, "SN", sums[side, bit])
+            drive(adder, "CON", carries[side, bit + 1])
 
-        ends = [net for net in nets if not feeds_group(net)]
-        if len(ends) != 1:
-            sys.exit(f"patch netlist: a comparator ends in {len(ends)} nets")
-        end = ends[0]
-        side = next(leaves[leaf] for leaf in found if leaf in leaves)
-        # low open is 0 (inverted outputs 1), high open is 0xFFFF (outputs 0)
-        values = set()
-        for trial in range(16):
-            pattern = random_bits(found, trial)
-            for leaf in found:
-                if leaf in leaves:
-                    pattern[leaf] = side == "low"
-            values.add(evaluate(netlist, functions, end, pattern, cone))
-        if len(values) != 1:
-            sys.exit(f"patch netlist: the {side} comparator ending in {end} is not constant at its open bound")
-        out = netlist.new_net(f"match_{side}")
-        loads = list(netlist.loads[end])
-        if values == {True}:
-            netlist.add("OR2x2_ASAP7_75t_R", f"eco_open_{side}_{len(netlist.added)}",
-                        {"A": end, "B": true_net(netlist, made, inverted), "Y": out})
-        else:
-            netlist.add("AND2x2_ASAP7_75t_R", f"eco_open_{side}_{len(netlist.added)}",
-                        {"A": end, "B": made, "Y": out})
-        for load, pin in loads:
-            netlist.connect(load, pin, out)
-        forced.append(f"{side} {end} {'or' if values == {True} else 'and'} {len(loads)}")
-    counts["comparators"] = len(forced)
-    report += [f"comparator {line}" for line in forced]
+    # Bit 0 of both bounds is the compressed sum.
+    for net, inverted_sum in bit0["sums"]:
+        source = sums["high", 0] if polarity[0] == inverted_sum else sums["low", 0]
+        for load, pin in list(netlist.loads[net]):
+            netlist.connect(load, pin, source)
+
+    # New chains, which drive the base chains' sum and carry nets
+    zero = netlist.new_net("window_zero")
+    netlist.add("TIELOx1_ASAP7_75t_R", "eco_window_zero", {"L": zero})
+    carry_out_n = {}
+    for side in sides:
+        chain_in = zero
+        for bit in range(1, 16):
+            sum_net, carry_net = outputs[side, bit]
+            if bit == 15:
+                carry_out_n[side] = netlist.new_net(f"window_out_{side}")
+                carry_net = carry_out_n[side]
+            netlist.add(f"FAx1_ASAP7_75t_{WINDOW_VT}", f"eco_window_chain_{side}_{bit}",
+                        {"A": sums[other[side], bit], "B": carries[side, bit], "CI": chain_in,
+                         "SN": sum_net, "CON": carry_net})
+            chain_in = carry_net
+
+    # Clamp: a bound saturates when its chain carries out or its carry vector
+    # has bit 16. The base took the carry out from the top adder (inverted)
+    # and from majority gates (true), and some of its loads through
+    # inverters, which are absorbed here.
+    clamp_cells = 0
+    for side in sides:
+        top = slices[side][15]
+        clamp = netlist.new_net(f"window_clamp_{side}")
+        clamp_n = netlist.new_net(f"window_clamp_n_{side}")
+        moves = [(net, true_value) for net, true_value in top["carry_nets"]]
+        old_out_n = outputs[side, 15][1]
+        if old_out_n is not None:
+            moves.append((old_out_n, False))
+        while moves:
+            net, true_value = moves.pop()
+            for load, pin in list(netlist.loads.get(net, [])):
+                cell, pins = netlist.instances[load][:2]
+                if cell.startswith(("INV", "BUF")) and load in window and load not in netlist.added:
+                    moves.append((pins["Y"], true_value != cell.startswith("INV")))
+                    continue
+                netlist.connect(load, pin, clamp if true_value else clamp_n)
+        if netlist.loads[clamp]:
+            netlist.add(f"NAND2x2_ASAP7_75t_{WINDOW_VT}", f"eco_window_clamp_{side}",
+                        {"A": carry_out_n[side], "B": carries[side, 16], "Y": clamp})
+            clamp_cells += 1
+        if netlist.loads[clamp_n]:
+            netlist.add(f"AND2x4_ASAP7_75t_{WINDOW_VT}", f"eco_window_clamp_n_{side}",
+                        {"A": carry_out_n[side], "B": carries[side, 16], "Y": clamp_n})
+            clamp_cells += 1
+
+    # Base gates left without loads go: bit 0's gates, the majority gates of
+    # the carry out and the inverters behind them.
+    removed = sweep(netlist, window)
+    counts["window"] = len(netlist.added) - cells
+    report.append(f"window: 30 base adders as compressors, 32 new adders, {clamp_cells} clamp gates, "
+                  f"base gates removed {len(removed)}")
 
     # ------------------------------------------------------------------
     # Results
