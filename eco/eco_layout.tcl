@@ -66,6 +66,60 @@ foreach inst [$block getInsts] {
 
 source [file join [file dirname [info script]] .. tools eco_update.tcl]
 
+# ============================================================================
+# Port buffers and slew of the new nets
+# ============================================================================
+
+# Every base cell is held while the new nets are mended, so the repair can
+# only size the new cells and buffer their nets. Changed nets lose their old
+# wires and are routed again.
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+global_route -start_incremental
+
+# The update ties new loads of a buffered input to the port itself. They go
+# behind the port's own buffer, as every other load of that input.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    set buffer ""
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $base_cells [$inst getName]]} {
+            lappend new_loads $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            set buffer $inst
+        }
+    }
+    if {$buffer eq "" || [llength $new_loads] == 0} { continue }
+    set buffered [[$buffer findITerm Y] getNet]
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    foreach changed [list $net $buffered] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    puts "eco: [llength $new_loads] loads of [$bterm getName] moved behind [$buffer getName]"
+}
+
+# A margin of 10 % keeps the routed slew under the limit that sign-off
+# reads after extraction.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+
 set added 0
 set moved 0
 set resized 0
