@@ -38,4 +38,10 @@ die, clean rebuild     streamed, signed                                         
 Late ECO, third        late layout,      -104.7    --        5.7        --        0      210 cells added, 7
 trial (B2)             routed, own                                                       removed, 0 moved
                        timing
+Late ECO, fourth       late layout,      34.9      0         7.6        --        0      233 cells added, 7
+trial (E3)             routed, own                                                       removed, 0 moved
+                       timing
+Late ECO sign-off,     late layout,      45.6      0         8.3        --        0      233 cells added, 7
+fourth trial (E3)      sign-off run,                                                     removed, 0 moved
+                       mutants open
 =====================  ================  ========  ========  =========  ========  =====  ======================
