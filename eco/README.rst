@@ -22,12 +22,12 @@ registers the scaled range R >> k beside class_range (class_scaled), loaded
 at every edge from the value that class_range takes at that edge, and with
 the k of the cycle before. k changes only when a sector starts, when the
 class stage is always empty, and the run former asserts this
-(a_scale_settled). The window stage adds T0 and the scaled range and feeds
-the low 16 bits of T to the base's two-term window sums. Bit 16 of T is
-registered as state_open, which widens the compare to every range. Nothing
-is added between the ring-state read data and the decision flop
-(decide_match) but the opening of the compares. k is the first member of the
-configuration structure, so no register bit of the base changes its place.
+(a_scale_settled). The window stage forms both bounds from the three terms
+R, T0 and the scaled range in 18 bits and clamps them as the base does, so a
+threshold over 65,535 opens the window to every range. Nothing is added
+between the ring-state read data and the decision flop (decide_match). k is
+the first member of the configuration structure, so no register bit of the
+base changes its place.
 The specification of the change is in the patched copies of the Tortosa-PCS
 plan (sections 5.2, 5.4 and 8) and the Tortosa-PCS interface (section 3).
 
@@ -213,31 +213,34 @@ class_scaled always from the first return   late_scale: ``lbl case late_scale be
 ``make eco-layout`` builds the late netlist as the routed base netlist plus a
 patch (``patch_netlist.py``): new registers beside base neighbours on their
 clock leaves and in their scan chains, copies of their neighbours' load
-logic, and the small modules in ``logic/``, each synthesized on its own. The
-routed base takes it through the layout tool's netlist update with every
-base cell locked and repair off. The figures of the committed design are
-given below. The trials are recorded in "Run record: third trial of the late
-ECO".
+logic, the small modules in ``logic/``, each synthesized on its own, and the
+window's carry-save row, written cell by cell. Each base window adder
+becomes the compressor of its bit, with bit i of the scaled range on its
+carry input, and a new chain of SLVT full adders beside it adds the sum and
+carry vectors and drives the base chain's outputs. The routed base takes the
+netlist through the layout tool's netlist update with every base cell
+locked. The new loads that the update ties to buffered inputs are then moved
+behind the port buffers, and slew and capacitance are repaired on the new
+nets alone, with every base cell held. The figures of the committed design
+are given below. The trials are recorded in "Run record: third trial of the
+late ECO" and "Run record: fourth trial of the late ECO".
 
 ============================================ ==============================
 Figure                                       Late
 ============================================ ==============================
-New registers                                41
-Cells added, removed                         210, 7
+New registers                                40
+Cells added, removed                         233, 7
 Base cells moved, resized                    0, 0
-Setup WNS at SS, routed, own extraction      -104.7 ps (state_high)
-Hold WNS at FF, routed, both modes           +5.7 ps
+Setup WNS at SS, routed, own extraction      +34.9 ps (fit lane, base path)
+Window stage setup at SS, own extraction     +64.9 ps (state_low)
+Hold WNS at FF, routed, both modes           +7.6 ps
 Router violations at the end                 0
 ============================================ ==============================
 
-The late revision meets the limit of 250 cells added, moved or resized, and
-misses setup at SS by 104.7 ps in the window stage by the layout's own
-report. ``make eco-signoff`` at commit ``b971ca6`` laid the same netlist out
-again (210 added, 7 removed, 1 moved) and gave SIGNOFF FAIL: 26 checks
-passed, the frozen table, the cell goal (211) and the proofs against the
-late RTL among them; setup at SS failed by 66.5 ps, the slew limit on 28
-pins, the port buffers of ahb_hwdata[3:0], and the mutants with 25 of 30.
-These stand in signoff/pending.
+``make eco-signoff`` at commit ``fa88ed1`` gave setup +45.6 ps and hold
++8.3 ps by the sign-off command, with the cell goal at 233 of 250 and the
+frozen table, proofs, slew, port buffers, DRC, LVS and IR drop passing. The
+mutants stood at 25 of 30 in that run.
 
 8. Own layout checks
 ====================
