@@ -46,18 +46,18 @@ File                         Added Removed Change
 ============================ ===== ======= ==================================================
 rtl/pcs_pkg.sv               2     0       run_scale as the first field, reset value 15
 rtl/pcs_ahb_regs.sv          5     0       RUN_SCALE at 0x090, written and read
-rtl/pcs_run_former.sv        46    10      k latched with T0, class_scaled, state_open
+rtl/pcs_run_former.sv        34    6       k latched with T0, class_scaled, three-term bounds
 rtl/pcs_ingest.sv            4     3       run_scale added to the unused fields of the fill
 model/pcs_model.py           10    4       RUN_SCALE register and the scaled threshold
 model/gen_cases.py           133   1       cases late_scale and late_config
 model/check_model.py         30    0       pedestrian and wall at k = 15, 5 and 0
 tb/pcs_tb_pkg.sv             1     1       RUN_SCALE as RW, reset 0x0000000F, mask 0xF
-tb/pcs_tb.sv                 50    2       runs late_scale and late_config, RUN_SCALE writes
+tb/pcs_tb.sv                 77    2       runs late_scale and late_config, RUN_SCALE writes
 tb/unit/pcs_control_tb.sv    2     3       RUN_SCALE in the configuration image
 tb/README.rst                12    1       runs and review coverage
-doc/plan.rst                 39    20      continuation tests and section 8
+doc/plan.rst                 43    20      continuation tests and section 8
 doc/interface.rst            9     4       RUN_SCALE row and text
-design.json                  4     1       three bench entries
+design.json                  4     5       late bench entries
 ============================ ===== ======= ==================================================
 
 The crossing and the sequencer need no change, because the commit data, the

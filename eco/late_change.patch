@@ -139,117 +139,6 @@
  
  9. Floorplan
  ============
-@@ -511,105 +534,8 @@
- 10. Size
- ========
- 
--10.1 Planned size
-------------------
--
--The block is planned at about 100,000 standard cells after synthesis, with
--about 17,700 registers, and about 120,000 standard cells in the routed
--layout, at NUM_LANES = 2. The frozen RTL synthesizes to 100,463 cells with
--17,690 registers, and its routed layout at sign-off holds 119,705 standard
--cells, taps included and fillers and macros left out (*Run record:
--sign-off at RTL freeze*, sections 2 and 3). This size replaces the early
--estimate of about 50,000 cells, which was made before the units were
--specified.
--
--The counts that lead to the planned size are given below.
--
--=============================================  ==============  =============
--Count                                          Cells           Registers
--=============================================  ==============  =============
--Units synthesized apart, sum of section 10.2   106,923         17,655
--Flat synthesis of the same RTL                 98,244          --
--Flat synthesis of the frozen RTL               100,463         17,690
--Routed layout of the frozen RTL                119,705         17,690
--Planned, after synthesis                       about 100,000   about 17,700
--Planned, routed layout                         about 120,000   about 17,700
--=============================================  ==============  =============
--
--The flat synthesis of the flow runs at high effort and optimizes logic
--across the units' borders, so it needs about 8% fewer cells than the units
--synthesized apart. The floorplan adds the taps, placement adds the port and
--scan-enable buffers and the setup repair, and the clock trees and hold repair
--add their buffers after it. The layout adds no register.
--
--10.2 Size of each unit
------------------------
--
--The count of each unit is given below. It comes from a synthesis of the RTL
--before its last changes, in which every unit was kept as its own module, at
--medium effort on RVT and LVT cells (*Run record: size of each unit*, section
--1). Macros count as one cell each.
--
--=================================  ========  =========  ==========
--Unit                               Cells     Registers  Area (um2)
--=================================  ========  =========  ==========
--Fit lane 0                         19,502    2,302      2,572
--Fit lane 1                         19,392    2,302      2,563
--Ingest, two table macros           15,839    2,837      4,970
--Sequencer, per-bank configuration  15,449    2,536      2,021
--Run former, ring state macro       12,413    2,696      1,997
--Solver                             8,407     1,260      1,168
--Clock crossing                     4,712     1,481      698
--Merger, two table macros           3,484     608        2,196
--Register file                      3,316     829        474
--Sector buffer, eight macros        2,986     409        11,421
--Output streams                     1,391     393        203
--Top                                32        2          4
--Total                              106,923   17,655     30,287
--=================================  ========  =========  ==========
--
--Three properties of the design set most of its size.
--
--- ASAP7 has no flop with an enable, so every register that holds its value
--  has a multiplexer in front of it. Registers are 16% of the cells.
--- The exact sums of section 4.1, nine sums of up to 43 bits for each of four
--  bands (1,244 bits), are kept with their adders in each lane and in ingest,
--  and once more at the solver's input in the sequencer.
--- The configuration of 505 bits is held five times: in the register file,
--  twice in the crossing (its held copy and the core shadow) and once for
--  each bank in the sequencer.
--
--The units are as large as they are for the following reasons.
--
--- A fit lane takes two points a cycle, so it multiplies 14 pairs of 16-bit
--  values every cycle (``a * x`` and ``b * y`` for the residual test and the
--  five second-order products, for each point). Each band adds up to two terms a
--  cycle into each of its nine sums. The two lanes are 36% of the cells.
--- Ingest converts one point a cycle. The four products of the conversion and
--  the five of the seed sums are each built from two partial products, split
--  at a low byte to fit the cycle, and the four bands share one set of seed
--  sum adders. The input buffer, the sector framing and the table access make
--  up the rest.
--- The sequencer holds both banks' copies of the configuration, the solver's
--  input sums, the adders that add the lanes' sums together and the 32-bit
--  status counters.
--- The run former computes the plane height of both returns of a word in
--  each cycle, with four partial products a return, and keeps the bounding
--  box of both returns and the ring-state compares of both rings of a word.
--- The solver shares one pipelined multiplier of four 15 x 15 pieces between
--  the bands, one band entering every 18 cycles, beside its three dividers.
--- The clock crossing holds two copies of the configuration, the status
--  return and the table command. The register file holds the configuration and the
--  status read path.
--- The merger keeps only the current label's descriptor in flops, the sector
--  buffer's logic is the read registers and multiplexers in the channels, and
--  the output streams are skid buffers, so these units are small.
--
--NUM_LANES is 2, the smallest number allowed. Two lanes meet the throughput
--target of section 6, and a third lane would add about 19,500 cells. The
--units hold the function that this document specifies, with nothing added to
--reach a size and nothing left out to save cells.
--
--Clock gating inferred by synthesis could remove most of the enable
--multiplexers. Every inferred gate would need the scan enable, and it has not
--been tried. The unit counts are synthesis figures before placement.
-+The first full-size synthesis gave 98,244 cells with 17,653 registers at
-+NUM_LANES = 2, the smallest number of lanes allowed, against the plan's
-+estimate of about 50,000. The count of each unit is in the run records (runs/
-+sizing). Most of the difference is in registers with enables, which need a
-+multiplexer each in ASAP7, and in the exact sums of the lanes and ingest.
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -152,6 +152,35 @@
