@@ -7,7 +7,7 @@ ECO_FLOW  := build/eco/flow
 ECO_FINAL := $(ECO_FLOW)/final
 ECO_RTL    = $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/src/design.json"))["files"]))'))
 
-.PHONY: eco-synth eco-layout eco-routed-timing eco-frozen eco-equivalence
+.PHONY: eco-synth eco-layout eco-routed-timing eco-frozen eco-equivalence eco-picture
 
 # ============================================================================
 # Netlist
@@ -98,3 +98,13 @@ eco-frozen: $(ECO_FINAL)/$(TOP).odb
 eco-equivalence: $(ECO_FINAL)/$(TOP).odb
 	$(MAKE) -o $(ECO_FLOW)/6_detail_place.odb FLOW_DIR=$(ECO_FLOW) FLOW_VTS="$(ECO_VTS)" RTL_FILES="$(ECO_RTL)" \
 	    EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v equivalence
+
+# The late layout in the window of the base's room check, around the run former
+$(ECO_FLOW)/eco_layout.png: $(ECO_FINAL)/$(TOP).odb flow/layout_picture.tcl
+	$(MAKE) check-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_OUT=$(ECO_FLOW)/eco_layout_full.png \
+	PICTURE_AREA="$$(awk '$$1 == "eco_room_window_um" {print $$2, $$3, $$4, $$5}' $(FLOW_LOGS)/check_final.log)" \
+	    openroad -no_init -exit flow/layout_picture.tcl > $(ECO_FLOW)/logs/eco_picture.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/eco_picture.log; exit 1; }
+	python3 flow/layout_picture.py $(ECO_FLOW)/eco_layout_full.png $@ $(PICTURE_WIDTH)
+
+eco-picture: $(ECO_FLOW)/eco_layout.png
