@@ -15,18 +15,18 @@ pcs,synth_cells,100463
 pcs,timed_endpoints,74379
 pcs,wire_length_um,953300
 pcs_eco,bench_cycles_per_column,329
-pcs_eco,cell_area_um2,16676.6
+pcs_eco,cell_area_um2,16680.6
 pcs_eco,core_area_um2,57926.3
 pcs_eco,die_area_um2,60100.8
 pcs_eco,die_aspect,1.5
-pcs_eco,eco_cells,211
+pcs_eco,eco_cells,233
 pcs_eco,excepted_endpoints,11764
 pcs_eco,exceptions,10
-pcs_eco,hold_slack_ns,0.004042
+pcs_eco,hold_slack_ns,0.008316
 pcs_eco,max_delays_ns,1.176
 pcs_eco,period_ns,1.176
-pcs_eco,power_mw,88.249
-pcs_eco,setup_slack_ns,-0.066464
-pcs_eco,synth_cells,97259
-pcs_eco,timed_endpoints,74543
-pcs_eco,wire_length_um,960304
+pcs_eco,power_mw,88.2513
+pcs_eco,setup_slack_ns,0.045629
+pcs_eco,synth_cells,96845
+pcs_eco,timed_endpoints,74539
+pcs_eco,wire_length_um,960529
