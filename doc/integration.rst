@@ -89,20 +89,20 @@ The views target fails on any of the following misses:
 - for the late revision, any pin or supply shape or the outline differs from
   the base abstract.
 
-``make views`` and ``make eco-views`` at commit ``1278627`` passed on both
-revisions and gave the figures below. The late layout was then a trial that
-is not signed off (section 8). Each range runs from the early to the late
-arc, at a clock slew of 0 ps and the least load of the table.
+``make views`` and ``make eco-views`` in the clean ``make signoff`` of commit
+``1364e46`` passed on both revisions and gave the figures below. Each range
+runs from the early to the late arc, at a clock slew of 0 ps and the least
+load of the table.
 
 =================================== ================ ================
 Figure (ps)                         Base             Late
 =================================== ================ ================
-lbl_tvalid after core_clk, SS       507.5 to 673.1   507.8 to 674.1
-lbl_tvalid after core_clk, TT       358.4 to 495.1   358.6 to 495.8
-lbl_tvalid after core_clk, FF       274.7 to 393.6   274.9 to 394.2
-core_clk insertion in the model, SS 187.3 to 285.7   187.6 to 286.0
-core_clk insertion in the model, TT 142.1 to 213.2   142.5 to 213.4
-core_clk insertion in the model, FF 113.1 to 173.2   113.4 to 173.5
+lbl_tvalid after core_clk, SS       507.5 to 673.1   507.6 to 673.6
+lbl_tvalid after core_clk, TT       358.4 to 495.1   358.4 to 495.5
+lbl_tvalid after core_clk, FF       274.7 to 393.6   274.8 to 393.9
+core_clk insertion in the model, SS 187.3 to 285.7   187.5 to 285.8
+core_clk insertion in the model, TT 142.1 to 213.2   142.3 to 213.2
+core_clk insertion in the model, FF 113.1 to 173.2   113.3 to 173.3
 =================================== ================ ================
 
 The late abstract equals the base abstract in all 375 pins (373 signal pins,
@@ -184,12 +184,15 @@ places the M7 to M8 vias where they cross the block's straps. On this outline
 that gives 8 feed points on every strap, 216 for each net, and the block's
 IR-drop check takes its sources at these points.
 
-The sign-off at RTL freeze measured 88.2 mW at TT on the sustained workload
-(65.7 mW of it in the macros) and a static drop of 1.43 % on VDD and 1.46 %
-(10.2 mV) on VSS, against the 3 % that the block may use. That run was made
-on the earlier outline of 299.214 x 201.150 um, before the die was set to
-exactly 3:2. The power and drop of the present base layout and of the late
-revision are to come from their own sign-off runs.
+The release run measured the power at TT on the sustained workload and the
+static drop given below, against the 3 % that the block may use.
+
+======== ============ ============= ============ ============
+Revision Power (mW)   Macros (mW)   Drop, VDD    Drop, VSS
+======== ============ ============= ============ ============
+Base     88.2         65.8          1.38 %       1.50 %
+Late     88.3         65.8          1.38 %       1.51 %
+======== ============ ============= ============ ============
 
 5. Clocks and resets
 ====================
@@ -250,8 +253,9 @@ Chains       Clock     Flops a chain
 
 The 16 chains hold 17,690 flops. Every clock gate passes its clock while
 scan_en is 1. The late revision keeps the chains and their ports, and each of
-its new flops joins a chain of its own clock. Its chain lengths are to come
-with its signed-off layout.
+its 40 new flops joins the chain of a base neighbour on its own clock, so
+chain 4 has 1,164 flops, chain 5 1,167, chain 11 1,173 and chain 15 751 in
+the late revision. The other chains keep their base lengths.
 
 7. Layers and blockages
 =======================
@@ -294,8 +298,6 @@ estimates in both revisions:
 Every port of the block is registered, so no arc of the timing models runs
 through a macro, and the models' own figures do not rest on the macro views.
 
-The late revision's views were written from the trial layout that stood in
-build/eco/flow/final at commit ``1278627``. That layout is not signed off.
-Its timing, power, IR drop and chain figures are to come from its own
-sign-off run, and its views must be written again from the signed-off
-database.
+The late revision's views were written from the layout of the release
+build. That layout passes every sign-off check but the mutant score of its
+bench (README, section 1), so it is delivered as not signed off.

@@ -77,6 +77,14 @@ repair added 20 buffers and sized new cells only, and the flow's reports
 show no slew, capacitance or fanout miss in either mode or corner. The
 router ended with no violation.
 
+The picture below shows the late layout of E3 in the window around the run
+former that the base's room check measures (``make eco-picture``), with the
+ring-state and equivalence-table macros. Fill and the supply straps are left
+out.
+
+.. image:: pictures/eco_layout.png
+   :width: 500
+
 4. Open points
 ==============
 

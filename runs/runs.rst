@@ -44,4 +44,6 @@ trial (E3)             routed, own                                              
 Late ECO sign-off,     late layout,      45.6      0         8.3        --        0      233 cells added, 7
 fourth trial (E3)      sign-off run,                                                     removed, 0 moved
                        mutants open
+Release 1.0, clean     both revisions,   45.7,     0         7.9, 8.3   2         0      57,926 core; late
+rebuild                release run       45.6                                            233 cells added
 =====================  ================  ========  ========  =========  ========  =====  ======================
