@@ -18,8 +18,11 @@ because the command refuses ``--release`` and ``--record`` in one run:
 figures on that build (SIGNOFF OPEN, 28 passed, mutants open), and they
 were committed as ``bcde42c``. The base's record stood from its sign-off on
 the 3:2 die. ``make signoff SIGNOFF_ARGS=--release`` ran on the same build
-after the checkout was moved to ``bcde42c``. Every stage was up to date by
-content, so only the reports, the sign-off runs and the own checks ran.
+after the checkout was moved to ``bcde42c``. Between the two commits only
+the plan text inside the late patch, notes and a picture target changed. The
+late sources were patched again for that text, and no synthesis or layout
+stage ran again, since every stage is redone only when the content of its
+inputs changes. The reports, the sign-off runs and the own checks ran.
 
 2. Verdicts
 ===========
