@@ -118,6 +118,15 @@ while ENABLE is 0, while ingest fills positions, while a table access is
 served, and while a new sector must be opened and no sector buffer bank is
 free. It is driven from a register, so it changes only on core_clk edges.
 
+Opening a sector takes a fixed time. Take a sector that opens while
+STATUS.IDLE is 1 and ends with pts_tlast at position 255 of column 7, and
+let the beats of the next sector follow it back to back, with ENABLE at 1
+and no table command in progress. The first beat of the next sector is then
+taken in the cycle after the last beat of the sector, and pts_tready is 0 in
+exactly the 14 cycles that follow. In other cases the sector can take
+longer to open, for example while a short column is filled or no bank is
+free.
+
 2.4 Point label stream
 ----------------------
 
