@@ -25,7 +25,7 @@ case "${1:-}" in
     edit)
         rm -rf "$work/edit"
         cp -a "$work/frozen" "$work/edit"
-        patch -d "$work/edit" -p1 -F0 -s < "$patch_file"
+        patch -d "$work/edit" -p1 -F0 -s --no-backup-if-mismatch < "$patch_file"
         echo "edit the late revision in $work/edit, then run $0 diff"
         ;;
     diff)
