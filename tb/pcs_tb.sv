@@ -298,6 +298,89 @@ module pcs_tb;
   end
 
   // ==========================================================================
+  // Sector open time
+  // ==========================================================================
+
+  // The workload arms this watch before its first sector, once STATUS.IDLE
+  // reads 1. It stands down without a verdict when the turnaround leaves the
+  // case of a fixed open time, for instance on a bus access, which could
+  // change ENABLE or start a table command.
+  localparam int OPEN_STALLS = 14;
+
+  typedef enum {OPEN_OFF, OPEN_FIRST, OPEN_LAST, OPEN_NEXT, OPEN_STALL} open_state_t;
+
+  open_state_t open_state    = OPEN_OFF;
+  logic [11:0] open_sector   = '0;
+  longint      open_end      = 0;
+  int          open_wait     = 0;
+  int          open_stalls   = 0;
+  bit          open_measured = 0;
+  string       open_skipped  = "no sector turnaround was seen";
+
+  function automatic void open_stand_down(input string reason);
+    open_state   = OPEN_OFF;
+    open_skipped = reason;
+  endfunction
+
+  always @(posedge core_sample) begin : open_watch
+    logic       taken;
+    logic [2:0] column;
+    logic [7:0] position;
+
+    taken    = pts_tvalid === 1'b1 && pts_tready === 1'b1;
+    column   = pts_tuser[2:0];
+    position = {pts_tdata[22:16], pts_tdata[23]};
+
+    if (open_state != OPEN_OFF && (u_ahb.busy || core_in_reset))
+      open_stand_down("a bus access or core reset came during the sector");
+
+    case (open_state)
+      OPEN_FIRST, OPEN_LAST:
+        if (taken) begin
+          if (open_state == OPEN_FIRST) begin
+            open_sector = pts_tuser[14:3];
+            open_state  = OPEN_LAST;
+          end
+          if (pts_tuser[14:3] != open_sector)
+            open_stand_down("a beat of another sector closed the sector");
+          else if (column == 3'd7 && pts_tlast && position == 8'd255) begin
+            open_end   = core_cycle;
+            open_state = OPEN_NEXT;
+          end else if (column == 3'd7 && (pts_tlast || position == 8'd255))
+            open_stand_down("column 7 did not end with pts_tlast at position 255");
+        end
+
+      // The next sector must start at column 0, position 0, to avoid a fill
+      OPEN_NEXT: begin
+        open_wait = int'(core_cycle - open_end);
+        if (pts_tvalid !== 1'b1 || column != 3'd0 || position != 8'd0)
+          open_stand_down("the next sector did not follow back to back from column 0, position 0");
+        else if (pts_tready === 1'b1) begin
+          open_stalls = 0;
+          open_state  = OPEN_STALL;
+        end
+      end
+
+      OPEN_STALL:
+        if (pts_tvalid !== 1'b1)
+          open_stand_down("pts_tvalid fell while the next sector opened");
+        else if (pts_tready !== 1'b1)
+          open_stalls++;
+        else begin
+          open_state    = OPEN_OFF;
+          open_measured = 1;
+          if (open_wait != 1 || open_stalls != OPEN_STALLS)
+            bench_fail($sformatf("sector open after core cycle %0d: next sector's first beat taken %0d cycles after the last beat, expected 1, then pts_tready 0 for %0d cycles, expected %0d",
+                                 open_end, open_wait, open_stalls, OPEN_STALLS));
+          $display("sector open: next sector's first beat taken in the cycle after the last beat, then pts_tready 0 for %0d cycles",
+                   open_stalls);
+        end
+
+      default: ;
+    endcase
+  end
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
 
@@ -622,12 +705,30 @@ module pcs_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_workload();
-    int     sectors;
-    longint span;
-    real    per_column;
+    int          sectors;
+    longint      span;
+    real         per_column;
+    int          first_beat;
+    logic [31:0] status;
 
     power_on_reset();
-    play_case("workload", 0);
+    load_case("workload");
+
+    // No beat has been sent since the reset, so a STATUS.IDLE of 1 read after
+    // the configuration still holds when the first sector opens.
+    first_beat = 0;
+    while (first_beat < stim_count && stim[first_beat + 1][159:156] != 4'd1)
+      first_beat++;
+    play(0, first_beat);
+    u_ahb.read(STATUS, status);
+    if (status[1])
+      open_state = OPEN_FIRST;
+    else
+      open_skipped = $sformatf("STATUS read 0x%08h before the first sector", status);
+    play(first_beat, stim_count);
+    finish_case(0);
+    if (!open_measured)
+      bench_fail({"workload: sector open time not measured, ", open_skipped});
 
     sectors = u_dsc.sectors;
     if (sectors < 8)
