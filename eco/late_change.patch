@@ -562,7 +562,7 @@
  
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -103,7 +103,8 @@
+@@ -105,7 +105,8 @@
  tables         short          Reset values, writable and reserved bits, read-only and
                                unmapped addresses, ignored address bits, a read in the cycle
                                after a write, ERROR for every size but 32 bits (two cycles, no
@@ -572,7 +572,7 @@
                                table written and read back with TABLE_CMD, then the short case
                                with its last descriptor beat held (STATUS.IDLE must read 0)
                                and each IRQ_STATUS flag cleared by W1C with irq following
-@@ -120,6 +121,11 @@
+@@ -122,6 +123,11 @@
                                400. The streams keep flowing and match. A write and a
                                read-back start in the first hclk cycle after the reset, and
                                every register shows its reset value.
@@ -584,7 +584,7 @@
  reset_both     review_scenes  Both resets together for exactly 40 ns from a random start.
                                A first-cycle write and read-back, reset values, then each
                                reset alone in every cycle of a table write, a commit and a
-@@ -203,6 +209,11 @@
+@@ -205,6 +211,11 @@
          degenerate (default planes)
  R11     none, a floorplan finding
  R12     every case run (SOLVE_GAP_MAX at most 160), workload and degenerate
@@ -598,7 +598,7 @@
  7. Running
 --- a/tb/pcs_tb.sv
 +++ b/tb/pcs_tb.sv
-@@ -617,6 +617,27 @@
+@@ -700,6 +700,27 @@
      play_case(name, 0);
    endtask
  
@@ -626,7 +626,7 @@
    // --------------------------------------------------------------------------
    // Workload and throughput
    // --------------------------------------------------------------------------
-@@ -726,10 +747,20 @@
+@@ -827,10 +848,20 @@
        u_ahb.write(UNMAPPED[i], 32'hFFFF_FFFF);
        u_ahb.expect_read(UNMAPPED[i], 32'h0, "unmapped address after a write");
      end
@@ -649,7 +649,7 @@
  
      // Address bits [1:0] are ignored
      u_ahb.expect_read(12'h003, ID_VALUE, "ID at byte 3");
-@@ -1223,6 +1254,42 @@
+@@ -1324,6 +1355,42 @@
      play_case("review_scenes", 0);
    endtask
  
@@ -692,7 +692,7 @@
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1252,6 +1319,14 @@
+@@ -1353,6 +1420,14 @@
        "reset_core":    run_reset_core();
        "reset_ahb":     run_reset_ahb();
        "reset_both":    run_reset_both();
