@@ -242,6 +242,16 @@ Router violations at the end                 0
 frozen table, proofs, slew, port buffers, DRC, LVS and IR drop passing. The
 mutants stood at 25 of 30 in that run.
 
+Since the bench measures the sector open time, the late bench catches 26 of
+30 mutants over all modules and 17 of 20 in control logic (sign-off mutant
+group at commit ``39149d3``). Its survivors over all modules are 1, 10, 17
+and 19. Survivor 1 holds ``compress_b`` at 0 in the merger's
+``UNION_COMPRESS`` state. The command proves it equivalent on the frozen
+RTL, whose merger is the same text, but on the late RTL its proof ends at
+the proof's CPU limit without an answer, so it counts as a survivor there.
+The other three are the frozen bench's survivors of the same text (Top-level
+testbench, section 9).
+
 8. Own layout checks
 ====================
 
