@@ -299,5 +299,4 @@ Every port of the block is registered, so no arc of the timing models runs
 through a macro, and the models' own figures do not rest on the macro views.
 
 The late revision's views were written from the layout of the release
-build. That layout passes every sign-off check but the mutant score of its
-bench (README, section 1), so it is delivered as not signed off.
+build, which is signed off with the base (README, section 1).

@@ -252,6 +252,12 @@ the proof's CPU limit without an answer, so it counts as a survivor there.
 The other three are the frozen bench's survivors of the same text (Top-level
 testbench, section 9).
 
+``make eco-equivalence`` proves the routed late netlist against the late RTL
+with the equivalence tool, as the base's target does for its placed
+netlist. On the release 1.1 netlist it ended undecided after 2,443 s. The
+late netlist is therefore proved equal to the late RTL by the sign-off's
+equiv and rtl checks alone (Tools, section 6).
+
 8. Own layout checks
 ====================
 

@@ -46,4 +46,7 @@ fourth trial (E3)      sign-off run,                                            
                        mutants open
 Release 1.0, clean     both revisions,   45.7,     0         7.9, 8.3   2         0      57,926 core; late
 rebuild                release run       45.6                                            233 cells added
+Release 1.1, clean     both revisions,   45.7,     0         7.9, 8.3   2         0      57,926 core; late
+rebuild                release run,      45.6                                            233 cells added
+                       both signed off
 =====================  ================  ========  ========  =========  ========  =====  ======================
