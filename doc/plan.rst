@@ -424,7 +424,13 @@ reset.
 
 Scan is full scan with 16 chains, each in one clock domain and balanced. ICG
 cells gate the clocks of each fit lane, the solver and the merger, with their
-test enable on scan_en.
+test enable on scan_en. Section 11 adds a gate for each of eleven macros and
+the gates that synthesis infers on register enables.
+
+The macros' clock pins hang from an early branch of the core_clk tree, 40 to
+80 ps ahead of the registers' mean arrival, so that the macros' 50 ps of
+input hold needs few buffers and their read paths gain time. The branch of a
+gated macro starts at its gate.
 
 8. Late change
 ==============
@@ -613,3 +619,166 @@ reach a size and nothing left out to save cells.
 Clock gating inferred by synthesis could remove most of the enable
 multiplexers. Every inferred gate would need the scan enable, and it has not
 been tried. The unit counts are synthesis figures before placement.
+
+11. Power
+=========
+
+11.1 Baseline
+-------------
+
+Release 1.1 draws 88.2 mW at TT on the sustained workload (the sign-off's
+power_mw). The sign-off's power report splits it by function as given
+below.
+
+==================================  =========  ==========================================
+Function                            mW         Content
+==================================  =========  ==========================================
+Macros, assumed power               35.0       3 mW for each 256x128 RAM, 1 mW for each
+                                               other macro (section 9.4), added by the
+                                               sign-off to every instance
+Macros, Liberty power               30.8       2.43 mW for each sector buffer RAM and
+                                               each ingest table, 4.71 mW for the ring
+                                               state, 0.87 mW for each merger table
+Registers                           13.6       17,690 flops
+Clock trees                         5.9        buffers of core_clk and hclk
+Combinational logic                 3.0
+Total                               88.2
+==================================  =========  ==========================================
+
+The assumed macro power is part of the IR-drop budget and no design change
+moves it, so 53.2 mW can be reduced. The Liberty power of a macro comes from
+its clock pin and hardly depends on how often the macro is enabled. Every
+flop of the kit is a plain D flop, so a register that holds its value has a
+multiplexer in front of it and is clocked in every cycle. About 17,650
+registers are built that way, and their multiplexers are about 17 % of the
+100,463 synthesized cells.
+
+11.2 Macro clock gates
+----------------------
+
+The ten 256x128 RAMs of ingest and the sector buffer and the ring-state file
+each get a clock gate of their own (pcs_clock_gate), placed beside the macro
+in the unit that owns it. Its enable is the macro's own enable for that
+cycle. A macro whose enable is low neither reads nor writes and keeps its
+output, so a gated clock changes no value at a macro output, and nothing
+changes at the block's ports. The gates are listed below.
+
+=====================================  ===================================  ============  ==========
+Gate                                   Enable                               Enabled       Saving, mW
+=====================================  ===================================  ============  ==========
+u_sector_buf.u_buf_a0_gate to          macro_ce of the macro (write, fit    about 24 %    14.8
+u_buf_b3_gate (8)                      read or label read)
+u_ingest.u_elev_gate, u_azim_gate      the table's ce (lookup or table      about 72 %    1.4
+                                       command)
+u_run_former.u_ring_state_gate         read enable or write enable          about 42 %    2.7
+Total                                                                                     18.9
+=====================================  ===================================  ============  ==========
+
+A buffer macro is enabled in about 1,280 of the 5,414 cycles of its bank's
+turn at the typical sector period (256 writes, 768 fit reads and 256 label
+reads). Each saving is the macro's Liberty power times the share of cycles in
+which it is not enabled.
+
+The merger's two tables stay behind the merger's gate and get no gate of
+their own. Their next access is decided from the data that they have just
+returned, in the single cycle of section 5.3, and a gate enable must be
+ready before the clock edge of that cycle, so a gate would add a cycle to
+every find level.
+
+Each gate's test enable is scan_en, as for the gates of the lanes, solver and
+merger, so every macro is clocked in shift. The gates are not forced open in
+reset. A macro holds no state that a reset defines, and while core_rst_n is
+asserted every macro enable is low, because each comes from registers that
+the reset clears.
+
+The gate stands at the root of the macro's early clock branch (section 7),
+so its enable is checked against that early edge, about 100 ps ahead of the
+macro's own clock pin once the branch buffer, the gate's delay and its setup
+time are counted. In the routed layout of release 1.1 the enables had at
+least 257 ps of setup slack at the macro pins at SS (sector buffer), 582 ps
+(tables) and 556 ps (ring state), so every enable stays in its cycle. An
+enable that misses the earlier check is registered a cycle earlier, with the
+macro's address and data moved with it.
+
+11.3 Register clock gates
+-------------------------
+
+Synthesis turns the enables of registers into ICG cells (ICGx1), one gate for
+each enable that at least 16 register bits share. The minimum was chosen
+from synthesis trials of the release 1.1 RTL, given below with all ICG
+cells counted. Gates for smaller sets need their own enable logic and add
+cells, and larger minimums leave more multiplexers. The exclusions below
+changed no count at 16 bits.
+
+============  ========  ==========
+Minimum bits  Gates     Cells
+============  ========  ==========
+none          6         100,476
+2 or 4        1,827     89,745
+8             1,368     88,423
+12            940       88,752
+16            696       87,921
+24            455       88,359
+32            341       89,176
+============  ========  ==========
+
+The gates of the fit lanes, the solver and the merger stay as they are, and
+inferred gates may stand behind them. Three groups of registers keep their
+multiplexers.
+
+- The merger's find-loop registers (union, find, rank, memo, root-walk and
+  pair registers) are left out, because their enable is decided from the
+  equivalence-table data in the single cycle of section 5.3.
+- The receiving registers of the configuration, status and table crossings
+  in pcs_cdc keep their multiplexers, because synthesis gates no register
+  whose path has a timing exception. Each still loads only when its listed
+  synchronizer shows the request or acknowledge.
+- Registers without an enable (pipeline stages, synchronizers and counters
+  that count in every cycle) have nothing to gate.
+
+The run former's label and run registers, whose enable is the break
+decision, are gated. Their gate's check ends the break path ahead of the
+flops by the gate and its local tree, about 30 to 50 ps at SS, against a
+reserve of 271.4 ps in release 1.1. The reserve of at least 100 ps at SS
+(section 8) is measured on every placed and routed layout to the flops and to
+the gate enables, and these registers are left out of inference if it falls
+below that.
+
+The synthesized netlist ties each inferred gate's test enable low. The
+layout's scan step connects it to scan_en, as for the other gates, so every
+register is clocked in shift, and in capture each gate follows its enable.
+An inferred gate's enable is the load condition of its registers, which
+includes their synchronous reset, so the gate is open while the core is in
+reset and every gated register takes its reset value. The gates are leaves
+of the clock trees, and the tree builder balances the registers behind
+them with the others.
+
+11.4 Outline and expected figures
+---------------------------------
+
+The outline is derived again by the rules of section 9.1 from the new
+netlist, at 56 % utilization and exactly 3:2. The macro row, the band macros,
+the grid, the pins and the chains follow from the same scripts. The new
+netlist's cell area is about 1,200 um2 less, which gives a die of about
+57,900 um2 against 60,101 um2.
+
+The expected figures of the release are given below. The savings of the
+register gates are estimates, and the routed layout's power report replaces
+them.
+
+==============================  ===============  ===================
+Figure                          Release 1.1      Release 2.0
+==============================  ===============  ===================
+Macros, mW                      65.8             about 46.9
+Registers and clock trees, mW   19.5             about 12
+Combinational logic, mW         3.0              about 3
+power_mw                        88.2             about 62, at most 75.0
+Synthesized cells               100,463          about 87,950, at most 88,000
+Die, um2                        60,101           about 57,900
+Run-break reserve at SS         271.4 ps         at least 100 ps
+==============================  ===============  ===================
+
+The late revision is taken again on the new base. Its patch is rebased on
+the new RTL, its new registers join existing clock-gate leaves and scan
+chains, and its limits stay: at most 250 cells added, moved or resized,
+frozen macros, pins, grid and clock trees, and equivalence to the late RTL.
