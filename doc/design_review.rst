@@ -12,6 +12,9 @@ Tortosa-PCS design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later from the same material.
+Its power section (Tortosa-PCS plan, section 11) was reviewed before any RTL
+or layout change of release 2.0, by one reader who had only the
+requirements and the changed plan.
 Each finding below was shown with a concrete failing case. The fix is now part
 of the specification (the Tortosa-PCS plan and interface documents), and every
 finding names the bench run or layout run that covers it. Bench runs are the
@@ -102,4 +105,52 @@ O1   One union may take 18 table cycles (two      high     A find of a union tha
      sector with a union on every ring of                  parent to the root after the union. The union    trees), bound in
      columns 1 to 7 could need 16,002 cycles,              engine then needs at most 5,588 cycles a sector, plan section 6.1
      above the chip's 10,376 cycles a sector               and the worst sector 8,720 with pass and fold
+==== ============================================ ======== ================================================ ====================
+
+5. Review of the power section
+==============================
+
+The findings on the power section are listed below. P1 to P4 come from an
+earlier reading of the same section, and Q1 to Q4 from the review before the
+RTL and layout changes.
+
+==== ============================================ ======== ================================================ ====================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ====================
+P1   A gate on the merger's tables must take its  high     The merger's tables stay behind the merger's     merger loop slack at
+     enable from the data read in the same cycle,          gate, and its find-loop registers are left out   SS in the break
+     so it adds a cycle to every find level                of inference                                     margin report of
+                                                                                                            every placed and
+                                                                                                            routed layout
+P2   An inferred gate ends the run-break path at  medium   The reserve of at least 100 ps at SS is          run-break margin
+     its enable, 30 to 50 ps ahead of the flops            measured to the flops and to the gate enables,   check of every
+                                                           and the run former's registers are left out of   placed and routed
+                                                           inference if it falls short                      layout
+P3   A commit during a label pass labels part of  medium   Each bank holds its own copy of k, as the late   late revision's
+     a sector with each value of k                         revision of release 1.1 does                     bench (config),
+                                                                                                            rebased patch
+P4   The power baseline did not add up (30.75 mW  medium   The macros' figure is split into 35.0 mW of      power by function
+     of macro instances against 65.8 mW for                assumed power, which no change moves, and        and by instance of
+     macros)                                               30.8 mW of Liberty power, and each lever's       every routed trial
+                                                           saving is given from its enable duty             against release 1.1
+Q1   The outline derived again moves every pin    high     The release derives the outline again at 56 %    floorplan check on
+     and narrows the six channels from 18.6 to             and 3:2. The plan gives the new die, core,       the placed and final
+     17.75 um and the logic band from 112 to 108           channel width and band height, the pin order     layout, global-route
+     um, where the requirements place the                  stays, and the integration notes give the new    overflow of every
+     routability risk                                      pin positions                                    trial, early
+                                                                                                            sign-off in CI
+Q2   A new register of the late change on a       medium   Each new register of the late change joins an    late layout check
+     gated leaf whose gate opens only on another           ungated leaf of its clock with a hold            (clock leaves), late
+     register's load (RUN_SCALE under RUN_BREAK's          multiplexer, or a gate whose enable is its own   bench (tables,
+     gate) never loads                                     load condition; the late layout check holds      config), equivalence
+                                                           every new flop to an existing clock net          to the late RTL
+Q3   The plan said that every gate is forced on   low      Section 7 gives the reset behaviour of each      reset runs, four-
+     in reset, and that every macro enable is low          class of gate. A macro enable can stay high for  state reset check
+     while core_rst_n is low, which is false for           the two cycles that the reset takes through the
+     the cycles of the reset synchronizer                  synchronizer, which completes that access as an
+                                                           ungated clock would
+Q4   The limit of 88,000 synthesized cells lies   low      The count of the release 2.0 synthesis is        synth_cells goal of
+     within the draw-to-draw variation of the              recorded in its run record. The target is the    both revisions
+     trials (hundreds of cells)                            release's and stays, and a miss stays in the
+                                                           pending list with its figure
 ==== ============================================ ======== ================================================ ====================

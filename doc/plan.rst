@@ -416,7 +416,10 @@ shift  10 ns, 35 ps, 8 ps            10 ns, 75 ps, 8 ps            1, 1
 core_rst_n passes through two plain flops (pcs_reset_sync), so both its
 assertion and its release reach the core on core_clk edges. The synchronized
 reset resets the core flops synchronously, gates pts_tready, lbl_tvalid and
-dsc_tvalid, and forces the clock-gate enables on. In test_mode the
+dsc_tvalid, and forces the enables of the lane, solver and merger gates on.
+The gates that synthesis infers open in reset through the load condition of
+their registers, and each macro gate follows its macro's enable (section
+11). In test_mode the
 synchronizer is bypassed and core_rst_n drives the core reset directly.
 hresetn is synchronous to hclk and resets the hclk flops directly. All flops
 reset synchronously, because ASAP7 has no scan flop with an asynchronous
@@ -686,10 +689,15 @@ ready before the clock edge of that cycle, so a gate would add a cycle to
 every find level.
 
 Each gate's test enable is scan_en, as for the gates of the lanes, solver and
-merger, so every macro is clocked in shift. The gates are not forced open in
-reset. A macro holds no state that a reset defines, and while core_rst_n is
-asserted every macro enable is low, because each comes from registers that
-the reset clears.
+merger, so every macro is clocked in shift. The units' port lists stay as
+they are, so the RTL ties the test enable low and the layout's scan step
+connects it to scan_en, as for the inferred gates of section 11.3. The gates are not forced open in
+reset, because a macro holds no state that a reset defines. Every macro
+enable comes from registers that the core reset clears, so it is low from the
+third core_clk edge after core_rst_n is asserted. An access in the two cycles
+before that completes as it would with an ungated clock. After power-up the
+enables are unknown until the reset has cleared their registers, and the
+four-state reset check starts the design in that state.
 
 The gate stands at the root of the macro's early clock branch (section 7),
 so its enable is checked against that early edge, about 100 ps ahead of the
@@ -713,7 +721,7 @@ changed no count at 16 bits.
 ============  ========  ==========
 Minimum bits  Gates     Cells
 ============  ========  ==========
-none          6         100,476
+none          4         100,476
 2 or 4        1,827     89,745
 8             1,368     88,423
 12            940       88,752
@@ -758,9 +766,13 @@ them with the others.
 
 The outline is derived again by the rules of section 9.1 from the new
 netlist, at 56 % utilization and exactly 3:2. The macro row, the band macros,
-the grid, the pins and the chains follow from the same scripts. The new
-netlist's cell area is about 1,200 um2 less, which gives a die of about
-57,900 um2 against 60,101 um2.
+the grid, the pins and the chains follow from the same scripts, and the pin
+order stays. The new netlist's cell area is about 1,200 um2 less. The first
+floorplan of the release 2.0 netlist gives a die of 294.611 x 196.407 um
+(57,864 um2) and a core of 290.250 x 191.970 um, so the six channels of the
+macro row narrow from 18.6 to 17.7 um and the logic band from 112 to 108 um.
+Every pin moves with its edge, and the integration notes give the new
+positions.
 
 The expected figures of the release are given below. The savings of the
 register gates are estimates, and the routed layout's power report replaces
@@ -779,6 +791,9 @@ Run-break reserve at SS         271.4 ps         at least 100 ps
 ==============================  ===============  ===================
 
 The late revision is taken again on the new base. Its patch is rebased on
-the new RTL, its new registers join existing clock-gate leaves and scan
-chains, and its limits stay: at most 250 cells added, moved or resized,
+the new RTL, and its new registers join existing clock leaves and scan
+chains. A new register goes on an ungated leaf of its clock with a hold
+multiplexer, or behind an existing gate only where that gate's enable is
+exactly its own load condition, because a gate that opens for another
+register's load would never clock it. Its limits stay: at most 250 cells added, moved or resized,
 frozen macros, pins, grid and clock trees, and equivalence to the late RTL.
