@@ -378,8 +378,28 @@ module pcs_ingest
   assign azim_we   = tbl_go && tbl_write && tbl_sel;
   assign azim_addr = tbl_go ? tbl_word : head_column[9:2];
 
+  // Each table is clocked only in cycles that read or write it. The
+  // layout's scan step ties the test enable to scan_en, as for the gates
+  // that synthesis infers.
+  logic         elev_clk;
+  logic         azim_clk;
+
+  pcs_clock_gate u_elev_gate (
+    .clk     (clk),
+    .en      (elev_ce),
+    .test_en (1'b0),
+    .gclk    (elev_clk)
+  );
+
+  pcs_clock_gate u_azim_gate (
+    .clk     (clk),
+    .en      (azim_ce),
+    .test_en (1'b0),
+    .gclk    (azim_clk)
+  );
+
   pcs_sram_256x128 u_elev_table (
-    .clk   (clk),
+    .clk   (elev_clk),
     .ce    (elev_ce),
     .we    (elev_we),
     .addr  (elev_addr),
@@ -388,7 +408,7 @@ module pcs_ingest
   );
 
   pcs_sram_256x128 u_azim_table (
-    .clk   (clk),
+    .clk   (azim_clk),
     .ce    (azim_ce),
     .we    (azim_we),
     .addr  (azim_addr),

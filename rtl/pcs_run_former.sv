@@ -549,12 +549,27 @@ module pcs_run_former
   assign ring_update = {7'd0, decide_selected, run_label, decide_range};
   assign ring_write  = commit && decide_word[0];
 
+  logic ring_read;
+  logic ring_clk;
+
+  assign ring_read = stall ? state_valid : class_valid;
+
+  // The ring state is clocked only in cycles that read or write it. The
+  // layout's scan step ties the test enable to scan_en, as for the gates
+  // that synthesis infers.
+  pcs_clock_gate u_ring_state_gate (
+    .clk     (clk),
+    .en      (ring_read || ring_write),
+    .test_en (1'b0),
+    .gclk    (ring_clk)
+  );
+
   // Both rings of a word are written together, so the ring-state word is
   // never read and written in one cycle. A stalled item reads its ring
   // again, so the read data is always one cycle old.
   pcs_regfile_64x64 u_ring_state (
-    .clk     (clk),
-    .rd_en   (stall ? state_valid : class_valid),
+    .clk     (ring_clk),
+    .rd_en   (ring_read),
     .rd_addr (stall ? state_word[6:1] : class_word[6:1]),
     .rd_data (ring_read_data),
     .wr_en   (ring_write),

@@ -112,11 +112,76 @@ module pcs_sector_buf
   end
 
   // ==========================================================================
+  // Macro clock gates
+  // ==========================================================================
+
+  // Each macro is clocked only in cycles that read or write it. The
+  // layout's scan step ties the test enable to scan_en, as for the gates
+  // that synthesis infers.
+  logic [1:0][3:0] macro_clk;
+
+  pcs_clock_gate u_buf_a0_gate (
+    .clk     (clk),
+    .en      (macro_ce[0][0]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[0][0])
+  );
+
+  pcs_clock_gate u_buf_a1_gate (
+    .clk     (clk),
+    .en      (macro_ce[0][1]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[0][1])
+  );
+
+  pcs_clock_gate u_buf_a2_gate (
+    .clk     (clk),
+    .en      (macro_ce[0][2]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[0][2])
+  );
+
+  pcs_clock_gate u_buf_a3_gate (
+    .clk     (clk),
+    .en      (macro_ce[0][3]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[0][3])
+  );
+
+  pcs_clock_gate u_buf_b0_gate (
+    .clk     (clk),
+    .en      (macro_ce[1][0]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[1][0])
+  );
+
+  pcs_clock_gate u_buf_b1_gate (
+    .clk     (clk),
+    .en      (macro_ce[1][1]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[1][1])
+  );
+
+  pcs_clock_gate u_buf_b2_gate (
+    .clk     (clk),
+    .en      (macro_ce[1][2]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[1][2])
+  );
+
+  pcs_clock_gate u_buf_b3_gate (
+    .clk     (clk),
+    .en      (macro_ce[1][3]),
+    .test_en (1'b0),
+    .gclk    (macro_clk[1][3])
+  );
+
+  // ==========================================================================
   // Bank A
   // ==========================================================================
 
   pcs_sram_256x128 u_buf_a0 (
-    .clk   (clk),
+    .clk   (macro_clk[0][0]),
     .ce    (macro_ce[0][0]),
     .we    (macro_we[0][0]),
     .addr  (macro_addr[0][0]),
@@ -125,7 +190,7 @@ module pcs_sector_buf
   );
 
   pcs_sram_256x128 u_buf_a1 (
-    .clk   (clk),
+    .clk   (macro_clk[0][1]),
     .ce    (macro_ce[0][1]),
     .we    (macro_we[0][1]),
     .addr  (macro_addr[0][1]),
@@ -134,7 +199,7 @@ module pcs_sector_buf
   );
 
   pcs_sram_256x128 u_buf_a2 (
-    .clk   (clk),
+    .clk   (macro_clk[0][2]),
     .ce    (macro_ce[0][2]),
     .we    (macro_we[0][2]),
     .addr  (macro_addr[0][2]),
@@ -143,7 +208,7 @@ module pcs_sector_buf
   );
 
   pcs_sram_256x128 u_buf_a3 (
-    .clk   (clk),
+    .clk   (macro_clk[0][3]),
     .ce    (macro_ce[0][3]),
     .we    (macro_we[0][3]),
     .addr  (macro_addr[0][3]),
@@ -156,7 +221,7 @@ module pcs_sector_buf
   // ==========================================================================
 
   pcs_sram_256x128 u_buf_b0 (
-    .clk   (clk),
+    .clk   (macro_clk[1][0]),
     .ce    (macro_ce[1][0]),
     .we    (macro_we[1][0]),
     .addr  (macro_addr[1][0]),
@@ -165,7 +230,7 @@ module pcs_sector_buf
   );
 
   pcs_sram_256x128 u_buf_b1 (
-    .clk   (clk),
+    .clk   (macro_clk[1][1]),
     .ce    (macro_ce[1][1]),
     .we    (macro_we[1][1]),
     .addr  (macro_addr[1][1]),
@@ -174,7 +239,7 @@ module pcs_sector_buf
   );
 
   pcs_sram_256x128 u_buf_b2 (
-    .clk   (clk),
+    .clk   (macro_clk[1][2]),
     .ce    (macro_ce[1][2]),
     .we    (macro_we[1][2]),
     .addr  (macro_addr[1][2]),
@@ -183,7 +248,7 @@ module pcs_sector_buf
   );
 
   pcs_sram_256x128 u_buf_b3 (
-    .clk   (clk),
+    .clk   (macro_clk[1][3]),
     .ce    (macro_ce[1][3]),
     .we    (macro_we[1][3]),
     .addr  (macro_addr[1][3]),
