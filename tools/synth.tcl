@@ -48,12 +48,28 @@ set_design_rules -same_polarity
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # ============================================================================
+# Clock gating
+# ============================================================================
+
+# One ICG for each enable that at least 16 register bits share (plan,
+# section 11.3). The merger's find-loop registers keep their multiplexers,
+# because their enable comes from the equivalence-table read in the same
+# cycle. The gates' test enable is tied low here and joins scan_en in the
+# layout's scan step.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except {
+    u_merger.union_* u_merger.find_* u_merger.compress_* u_merger.known_*
+    u_merger.memo_* u_merger.rank_* u_merger.root_* u_merger.last_root*
+    u_merger.hold_* u_merger.pair_*
+}
+
+# ============================================================================
 # Build
 # ============================================================================
 
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints
 write_register_record $out_dir/$top.registers.tsv
 report_results                   > $out_dir/results.rpt
 report_cell_usage                > $out_dir/cell_usage.rpt

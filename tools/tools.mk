@@ -21,7 +21,7 @@ SNAPSHOT_FILES = $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
 
 define synth_recipe
 	@mkdir -p $(SYNTH_DIR) $(FLOW_LOGS)
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl
 	cp --parents $(RTL_FILES) $(SYNTH_DIR)/
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_VTS="$(FLOW_VTS)" \
 	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACROS="$(MACROS)" SYNTH_FILES="$(SNAPSHOT_FILES)" \
@@ -73,7 +73,7 @@ define eqcheck_recipe
 	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/$(TOP).ref.v $(SNAPSHOT_FILES) \
 	    > $(FLOW_LOGS)/eqcheck_ref.log 2>&1 || { tail -30 $(FLOW_LOGS)/eqcheck_ref.log; exit 1; }
 	tclsh tools/strip_scan_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/net/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/hints
 	EQCHECK_LIBS="$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))" EQCHECK_THREADS=$(FLOW_THREADS) \
 	    envsubst < tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
