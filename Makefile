@@ -67,6 +67,7 @@ eco-signoff: eco-layout eco-views eco-frozen
 	$(MAKE) eco-check-layout || status=1; \
 	$(MAKE) eco-scan-sim || status=1; \
 	$(MAKE) eco-reset-xcheck || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
 	echo "own checks and sign-off of the late revision: exit $$status"; \
 	exit $$status
 

@@ -93,11 +93,13 @@ eco-routed-timing: $(ECO_FINAL)/$(TOP).odb
 eco-frozen: $(ECO_FINAL)/$(TOP).odb
 	python3 eco/frozen_except.py $(ECO_FLOW)/reports/eco_cells.rpt $(FINAL_DIR)/$(TOP).def signoff/pcs_eco_frozen.toml
 
-# The routed late netlist proved against the late RTL by the equivalence
-# checker, with the flavours of the patch
-eco-equivalence: $(ECO_FINAL)/$(TOP).odb
-	$(MAKE) -o $(ECO_FLOW)/6_detail_place.odb FLOW_DIR=$(ECO_FLOW) FLOW_VTS="$(ECO_VTS)" RTL_FILES="$(ECO_RTL)" \
-	    EQUIV_NETLIST=$(ECO_FINAL)/$(TOP).v equivalence
+# The late synthesis netlist proved against the late RTL by the equivalence
+# checker. The sign-off's equiv check proves the routed late netlist equal
+# to this netlist, so the two proofs lead from the late layout to the late
+# RTL.
+eco-equivalence: eco-synth
+	$(MAKE) -o $(ECO_FLOW)/6_detail_place.odb FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" \
+	    EQUIV_NETLIST=$(ECO_FLOW)/synth/$(TOP).v equivalence
 
 # The late layout in the window of the base's room check, around the run former
 $(ECO_FLOW)/eco_layout.png: $(ECO_FINAL)/$(TOP).odb flow/layout_picture.tcl

@@ -26,3 +26,17 @@ gds   = "$final/pcs_top.gds"
 figure = "eco_cells"
 value  = "cells_added + cells_moved + cells_resized"
 max    = 250
+
+# Release 2.0: power and area recovery (plan, section 11)
+[[goal]]
+figure = "power_mw"
+max    = 75.0
+
+[[goal]]
+figure = "synth_cells"
+max    = 88000
+
+# Smaller than the die of release 1.1 (60,101 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 60100
