@@ -44,6 +44,12 @@ scan_in[15:0]  in            Scan chain inputs, one per chain
 scan_out[15:0] out           Scan chain outputs, one per chain
 ============== ===== ======= ===================================================
 
+Inside the block, the clocks of eleven macros and of most registers pass
+through clock gates that open only in the cycles that need them (Tortosa-PCS
+plan, section 11). The gates change no value and no cycle at any port, so
+every port, register and cycle count in this document holds with them. While
+scan_en is 1 every gate is open.
+
 2.2 Point input stream
 ----------------------
 

@@ -9,7 +9,7 @@ import argparse
 import collections
 import sys
 
-FIELDS = {"design": 3, "swire": 11, "svia": 8, "macro": 7, "chain": 5, "register": 10}
+FIELDS = {"design": 3, "swire": 11, "svia": 8, "macro": 7, "chain": 5, "register": 10, "gate": 6}
 Register = collections.namedtuple(
     "Register", "name master clock_net clock_driver clock_root scan_in scan_enable scan_out chain")
 SHOWN = 5
@@ -85,6 +85,10 @@ def new_registers(base, late, verdict):
     for register in old.values():
         if register.clock_net != "open":
             leaves[register.clock_net] = (register.clock_driver, register.clock_root)
+    for line in base["gate"]:
+        clock_net, clock_driver, clock_root = line[3:6]
+        if clock_net != "open":
+            leaves[clock_net] = (clock_driver, clock_root)
     added = sorted(new.keys() - old.keys())
     print(f"registers base {len(old)}, late {len(new)}, new {len(added)}, gone {len(old.keys() - new.keys())}")
     print(f"base leaf nets {len(leaves)}")
@@ -101,7 +105,7 @@ def new_registers(base, late, verdict):
         clocked = True
         if register.clock_net not in leaves:
             clocked = False
-            verdict.miss(f"{name} is clocked by {register.clock_net}, which clocks no base register")
+            verdict.miss(f"{name} is clocked by {register.clock_net}, which clocks no base register or clock gate")
         elif leaves[register.clock_net] != (register.clock_driver, register.clock_root):
             clocked = False
             driver, root = leaves[register.clock_net]

@@ -148,32 +148,41 @@ proc pin_net {inst pin} {
     expr {$net eq "NULL" ? "open" : $net}
 }
 
+# Clock net of a cell's CLK pin, its driver and the port at its root
+proc clock_of {inst} {
+    set clock_net [pin_net $inst CLK]
+    if {$clock_net in {- open}} {
+        return "open - -"
+    }
+    set driver [net_driver $clock_net]
+    if {$driver eq ""} {
+        set driver -
+    } elseif {[is_port $driver]} {
+        set driver port:[$driver getName]
+    } else {
+        set driver [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    }
+    set root [net_source $clock_net 1]
+    set root [expr {$root ne "" && [is_port $root] ? [$root getName] : "-"}]
+    return "[$clock_net getName] $driver $root"
+}
+
 # A register is a cell with a clock input and a Q or QN output, which leaves
-# out clock gates and macros.
+# out clock gates and macros. Clock gates get lines of their own, since the
+# clock net that feeds a gate is a leaf of the tree too.
 set registers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        puts $out "gate [$inst getName] [$master getName] [clock_of $inst]"
+        continue
+    }
     set output [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]
     if {[$inst findITerm $output] eq "NULL"} continue
     incr registers
 
-    set clock_net [pin_net $inst CLK]
-    if {$clock_net in {- open}} {
-        set clock "open - -"
-    } else {
-        set driver [net_driver $clock_net]
-        if {$driver eq ""} {
-            set driver -
-        } elseif {[is_port $driver]} {
-            set driver port:[$driver getName]
-        } else {
-            set driver [[$driver getInst] getName]/[[$driver getMTerm] getName]
-        }
-        set root [net_source $clock_net 1]
-        set root [expr {$root ne "" && [is_port $root] ? [$root getName] : "-"}]
-        set clock "[$clock_net getName] $driver $root"
-    }
+    set clock [clock_of $inst]
 
     set scan_in -
     set scan_enable -

@@ -523,9 +523,24 @@ def main():
     report = []
     flops = {}
 
-    def add_flop(name, sibling, d_net, qn=None, drive=None):
+    def ungated_clock(net):
+        """The clock net above the last clock gate between net and the tree's root."""
+        found = net
+        while net in netlist.drivers:
+            cell, pins = netlist.instances[netlist.drivers[net][0]][:2]
+            if cell.startswith("ICG"):
+                net = pins["CLK"]
+                found = net
+            elif cell.startswith("BUF"):
+                net = pins["A"]
+            else:
+                break
+        return found
+
+    def add_flop(name, sibling, d_net, qn=None, drive=None, free_clock=False):
         """A new scan flop beside its sibling: its clock, scan enable and chain place."""
         cell, pins = netlist.register(sibling)[:2]
+        clock = ungated_clock(pins["CLK"]) if free_clock else pins["CLK"]
         if drive:
             cell = re.sub(r"x\d+_", f"x{drive}_", cell)
         qn = qn or netlist.new_net("q")
@@ -542,9 +557,9 @@ def main():
             scan_in = netlist.net(sibling, "SI")
             netlist.connect(sibling, "SI", qn)
         order.insert(order.index(following), name)
-        netlist.add(cell, name, {"CLK": pins["CLK"], "D": d_net, "SE": pins["SE"], "SI": scan_in, "QN": qn})
+        netlist.add(cell, name, {"CLK": clock, "D": d_net, "SE": pins["SE"], "SI": scan_in, "QN": qn})
         flops[name] = qn
-        report.append(f"new {name} beside {sibling} clock {pins['CLK']} chain {number}")
+        report.append(f"new {name} beside {sibling} clock {clock} chain {number}")
         return qn
 
     counts = {}
@@ -581,8 +596,8 @@ def main():
                 leaf[netlist.net(name, "QN")] = flops[field(group, bit)]
         return leaf
 
-    def seat(name, sibling, d_net, drive=None):
-        return add_flop(name, sibling, d_net, flops[name], drive)
+    def seat(name, sibling, d_net, drive=None, free_clock=False):
+        return add_flop(name, sibling, d_net, flops[name], drive, free_clock)
 
     # Each copy stage loads like its neighbours, so its D logic is the
     # exclusive cone of a base bit of the same stage and kind.
@@ -638,8 +653,11 @@ def main():
         sibling = sibling_of("u_ahb_regs.config_q", SCALE_BITS[bit], re.search(r"(\$.*)$", name).group(1))
         # RUN_SCALE drives the commit copy in the crossing, the read mux and
         # the next chain flop, all far from the register file's rows, and a
-        # flop of the siblings' size left 530 ps of slew on that net.
-        seat(name, sibling, scale_d[bit], drive=4)
+        # flop of the siblings' size left 530 ps of slew on that net. Its
+        # next state holds the register itself, and the siblings' clock gate
+        # opens only for writes to their own word, so it takes the clock
+        # net above that gate.
+        seat(name, sibling, scale_d[bit], drive=4, free_clock=True)
 
     # ------------------------------------------------------------------
     # Scaled range beside class_range
