@@ -26,14 +26,32 @@ source [file join [file dirname [info script]] netlist_trace.tcl]
 source [file join [file dirname [info script]] macro_branch.tcl]
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# Synthesis maps every gate to the regular flavour. The gates are part of
+# the trees, so they take the flavour of the clock buffers, which keeps the
+# insertion delay of the deeper gated branches within its target.
+set gate_flavour [lindex [split [lindex $clock_buffers 0] _] end]
+set swapped_gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9]+_ASAP7_75t)_([A-Z]+)$} $master -> base flavour] || $flavour eq $gate_flavour} continue
+    $inst swapMaster [[ord::get_db] findMaster ${base}_$gate_flavour]
+    incr swapped_gates
+}
+puts "clock gates: $swapped_gates moved to the $gate_flavour flavour"
+
+# ============================================================================
 # Macros off the tree
 # ============================================================================
 
 # The tree builder would balance the macros' clock pins with the registers.
 # They are taken off the clock nets here and hung from an early branch once
-# the register trees stand. A macro behind a clock gate (the merger's
-# tables) keeps that gate in the netlist's sense: its branch gets a copy of
-# the gate, with the same enables, at the branch's root.
+# the register trees stand. A macro behind a clock gate keeps that gate in
+# the netlist's sense: its branch gets a copy of the gate, with the same
+# enables, at the branch's root. The merger's tables share the merger's gate,
+# and every other gated macro has a gate of its own, which the copy replaces.
 set macro_pins {}
 set macro_gates {}
 foreach inst [$block getInsts] {
@@ -60,7 +78,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis \
     -root_buf  $clock_root_buffer \
     -buf_list  $clock_buffers \
-    -max_skew  $clock_max_skew
+    -max_skew  $clock_max_skew \
+    -max_slew  $clock_max_slew
 
 # The constraints are read again with the tree built, which propagates the
 # clocks in both modes and counts the port delays from the registers' mean
@@ -90,6 +109,14 @@ dict for {inst pins} $macro_pins {
             }
         }
         set tap_pin CLK
+
+        # A gate of this macro alone has no load left, and its copy takes
+        # its place.
+        set gate_net [[$gate findITerm GCLK] getNet]
+        if {![llength [$gate_net getITerms]] || [llength [$gate_net getITerms]] == 1} {
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $gate_net
+        }
     } else {
         set tap_masters $macro_tap_buffers
         set tap [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_masters end]] ${name}_clock_tap]

@@ -68,7 +68,7 @@ $(FLOW_DIR)/detail_place.stamp: FORCE | $(FLOW_DIR)/5_scan_stitch.odb
 	$(call stamp,$(FLOW_DIR)/5_scan_stitch.odb $(SDC_FILES) flow/detail_place.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(FLOW_DIR)/report_timing.stamp: FORCE | $(FLOW_DIR)/6_detail_place.odb
-	$(call stamp,$(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) flow/report_timing.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) flow/report_timing.tcl flow/break_margin.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(FLOW_DIR)/place_repair.stamp: FORCE | $(FLOW_DIR)/6_detail_place.odb
 	$(call stamp,$(FLOW_DIR)/6_detail_place.odb $(SDC_FILES) flow/place_repair.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))

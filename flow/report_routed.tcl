@@ -75,32 +75,6 @@ puts [read [open $reports/${name}_summary.rpt]]
 # Run-break margin
 # ============================================================================
 
-# The late change adds to the run break, so the base keeps a setup margin at
-# SS on the ring-state read into the break decision and from the decision
-# into label allocation.
 if {$mode eq "func" && $corner eq "ss"} {
-    set break_paths [list \
-        ring_state_read [get_pins u_run_former.u_ring_state.u_macro/rdata_out*] \
-        break_decision  [get_pins -of_objects [get_cells u_run_former.decide_match*] -filter "direction == output"]]
-    set missed {}
-    foreach {path starts} $break_paths {
-        if {![llength $starts]} {
-            error "run-break margin: no start pin found for $path"
-        }
-        set found [find_timing_paths -from $starts -path_delay max]
-        if {![llength $found]} {
-            error "run-break margin: no timed path from $path"
-        }
-        set slack [get_property [lindex $found 0] slack]
-        set end [get_full_name [get_property [lindex $found 0] endpoint]]
-        puts [format "run_break_%-16s %7.1f ps to %s" $path $slack $end]
-        report_checks -from $starts -path_delay max -format full_clock_expanded > $reports/${name}_${path}.rpt
-        if {$slack < $run_break_slack_least} {
-            lappend missed "$path has $slack ps"
-        }
-    }
-    if {[llength $missed]} {
-        error "run-break margin under $run_break_slack_least ps: [join $missed {, }]"
-    }
-    puts "RUN BREAK PASS"
+    source [file join [file dirname [info script]] break_margin.tcl]
 }

@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 set reports $::env(FLOW_REPORTS)
+set name    placed
 
 report_checks -path_delay max -group_path_count $report_path_count -format full_clock_expanded > $reports/setup.rpt
 report_checks -path_delay min -group_path_count $report_path_count > $reports/hold.rpt
@@ -28,3 +29,9 @@ puts $file [format "hold_tns_ps    %.1f" [sta::time_sta_ui [sta::total_negative_
 close $file
 report_design_area
 puts [read [open $reports/summary.rpt]]
+
+# ============================================================================
+# Run-break margin
+# ============================================================================
+
+source [file join [file dirname [info script]] break_margin.tcl]

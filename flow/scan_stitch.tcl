@@ -164,6 +164,33 @@ proc place_buffer {block master name net_in net_out x y} {
     return $inst
 }
 
+# Groups of SE pins along an order, each on a leaf buffer at its centre under
+# one trunk, which stands at the centre of its leaves.
+proc hang_enable_leaves {block name order} {
+    global leaf_master trunk_master root_net scan_enable_group
+    set trunk_net [odb::dbNet_create $block scan_en_$name]
+    set leaves {}
+    for {set first 0} {$first < [llength $order]} {incr first $scan_enable_group} {
+        set group [lrange $order $first [expr {$first + $scan_enable_group - 1}]]
+        set leaf_net [odb::dbNet_create $block scan_en_${name}_$first]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            [$inst findITerm SE] connect $leaf_net
+            lassign [centre $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        place_buffer $block $leaf_master scan_en_leaf_${name}_$first $trunk_net $leaf_net $x $y
+        lappend leaves [list $x $y]
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / [llength $leaves]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves]}]
+    place_buffer $block $trunk_master scan_en_trunk_$name $root_net $trunk_net $x $y
+}
+
 set leaf_master  [$db findMaster $scan_buffer_leaf]
 set trunk_master [$db findMaster $scan_buffer_trunk]
 set port_net     [[$block findBTerm scan_en] getNet]
@@ -176,28 +203,46 @@ foreach iterm [$port_net getITerms] {
 
 dict for {number chain} $chains {
     lassign $chain clock order
-    set trunk_net [odb::dbNet_create $block scan_en_chain_$number]
-    set leaves {}
-    for {set first 0} {$first < [llength $order]} {incr first $scan_enable_group} {
-        set group [lrange $order $first [expr {$first + $scan_enable_group - 1}]]
-        set leaf_net [odb::dbNet_create $block scan_en_chain_${number}_$first]
-        set sum_x 0
-        set sum_y 0
-        foreach flop $group {
-            [$flop findITerm SE] connect $leaf_net
-            lassign [centre $flop] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        place_buffer $block $leaf_master scan_en_leaf_${number}_$first $trunk_net $leaf_net $x $y
-        lappend leaves [list $x $y]
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / [llength $leaves]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves]}]
-    place_buffer $block $trunk_master scan_en_trunk_$number $root_net $trunk_net $x $y
+    hang_enable_leaves $block $number $order
 }
+
+# The test enables of the macro gates and of the gates that synthesis
+# inferred are tied low in the netlist. They join scan_en here, so that
+# every register and macro is clocked in shift. The gates go in bands from
+# north to south, turning at each band's end, and share leaves like flops.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set tied_gates {}
+foreach inst $gates {
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq $root_net} continue
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$driver eq "" || [is_port $driver] || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        error "clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
+    }
+    $se disconnect
+    if {![llength [$net getITerms]] || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+    lassign [centre $inst] x y
+    lappend tied_gates [list [expr {int($y / ($scan_gate_band * $dbu))}] $x $inst]
+}
+set order {}
+set band_index 0
+foreach band [lsort -unique -integer -decreasing [lmap gate $tied_gates { lindex $gate 0 }]] {
+    set row [lsort -integer -index 1 [lsearch -all -inline -exact -index 0 $tied_gates $band]]
+    if {$band_index % 2} { set row [lreverse $row] }
+    lappend order {*}[lmap gate $row { lindex $gate 2 }]
+    incr band_index
+}
+if {[llength $order]} {
+    hang_enable_leaves $block gates $order
+}
+puts "scan enable: [llength $order] clock gates joined scan_en"
 
 set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 place_buffer $block $trunk_master scan_en_root_buffer $port_net $root_net \

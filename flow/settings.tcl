@@ -87,6 +87,7 @@ set scan_twins {
 set scan_chain_file        [file join [file dirname [info script]] .. constraints pcs_scan_chains.tcl]
 set scan_band_height       10.0
 set scan_enable_group      24
+set scan_gate_band         20.0
 set scan_buffer_leaf       BUFx4_ASAP7_75t_R
 set scan_buffer_trunk      BUFx12f_ASAP7_75t_R
 set chain_spread           2
@@ -122,6 +123,11 @@ set port_buffers_kept      {scan_in_*_buffer* test_mode_buffer*}
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew         30.0
+
+# Slew that the leaves aim at, as 4/5 of this at SS. The default aim of 37.5 ps
+# took the trees with the inferred clock gates to nine levels and 311 ps of
+# insertion; sign-off's clock slew limit is 60 ps at TT.
+set clock_max_slew         45.0
 
 # Tree targets at SS, for every register of a clock: skew within 5 % of the
 # core period, insertion within a quarter of it for the chip's tree to match.
