@@ -124,14 +124,31 @@ module pcs_cdc
   // commit_data is stable while the synchronized request is high, so the
   // whole configuration is taken in one core cycle.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       commit_ack_core <= 1'b0;
-      cfg_shadow      <= CFG_RESET;
-    end else begin
+    else
       commit_ack_core <= commit_request_seen;
-      if (commit_request_seen && !commit_ack_core)
-        cfg_shadow <= commit_data;
-    end
+  end
+
+  // The receiving registers of the crossings have gates written here,
+  // because synthesis infers none on a register whose data path has a
+  // timing exception. Each gate opens in the cycles in which its registers
+  // load, and in reset for those with a reset. The layout's scan step ties
+  // the test enables to scan_en.
+  logic shadow_clk;
+
+  pcs_clock_gate u_shadow_gate (
+    .clk     (core_clk),
+    .en      (!core_rst_n || (commit_request_seen && !commit_ack_core)),
+    .test_en (1'b0),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    if (!core_rst_n)
+      cfg_shadow <= CFG_RESET;
+    else
+      cfg_shadow <= commit_data;
   end
 
   // ==========================================================================
@@ -194,15 +211,28 @@ module pcs_cdc
   // The command is taken while the synchronized request is high, and the
   // read data stays unchanged until the next start, which waits for the
   // request to fall and rise again.
+  logic table_clk;
+
+  pcs_clock_gate u_table_gate (
+    .clk     (core_clk),
+    .en      (table_start || (table_finish && !tbl_write)),
+    .test_en (1'b0),
+    .gclk    (table_clk)
+  );
+
   always_ff @(posedge core_clk) begin
     if (table_start) begin
-      tbl_write  <= table_command_write;
-      tbl_sel    <= table_command_sel;
-      tbl_word   <= table_command_word;
-      table_data <= table_command_data;
-    end else if (table_finish && !tbl_write) begin
-      table_data <= tbl_rdata;
+      tbl_write <= table_command_write;
+      tbl_sel   <= table_command_sel;
+      tbl_word  <= table_command_word;
     end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (table_start)
+      table_data <= table_command_data;
+    else
+      table_data <= tbl_rdata;
   end
 
   assign tbl_wdata   = table_data;
@@ -239,12 +269,19 @@ module pcs_cdc
     end
   end
 
+  logic status_clk;
+
+  pcs_clock_gate u_status_gate (
+    .clk     (core_clk),
+    .en      (status_capture),
+    .test_en (1'b0),
+    .gclk    (status_clk)
+  );
+
   // An event of the capture cycle goes into the held copy, so none is lost
-  always_ff @(posedge core_clk) begin
-    if (status_capture) begin
-      status_held <= status;
-      events_held <= host_reset_seen ? 4'b0 : events_pending | core_event;
-    end
+  always_ff @(posedge status_clk) begin
+    status_held <= status;
+    events_held <= host_reset_seen ? 4'b0 : events_pending | core_event;
   end
 
   // ==========================================================================
