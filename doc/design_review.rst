@@ -111,8 +111,9 @@ O1   One union may take 18 table cycles (two      high     A find of a union tha
 ==============================
 
 The findings on the power section are listed below. P1 to P4 come from an
-earlier reading of the same section, and Q1 to Q4 from the review before the
-RTL and layout changes.
+earlier reading of the same section, Q1 to Q4 from the review before the
+RTL and layout changes, and C1 to C3 from a review of the crossing gates that
+were added to the section after the first placed trials.
 
 ==== ============================================ ======== ================================================ ====================
 ID   Failing case                                 Severity Fix                                              Covered by
@@ -153,4 +154,20 @@ Q4   The limit of 88,000 synthesized cells lies   low      The count of the rele
      within the draw-to-draw variation of the              recorded in its run record. The target is the    both revisions
      trials (hundreds of cells)                            release's and stays, and a miss stays in the
                                                            pending list with its figure
+C1   hresetn during a commit or table command     high     None needed. The case assumes that hresetn       reset_ahb,
+     resets the held word while the core takes             clears the held configuration and table command, reset_both (hresetn
+     it, so the shadow loads a mix                         but the crossing never resets held data          in every cycle of a
+                                                           (interface, section 4.2). The held word stays    transfer)
+                                                           until the next command, so the core takes it
+                                                           whole, once
+C2   A core reset during a status return reopens  medium   None needed. Status capture requires the core to reset_core,
+     the status gate while hclk samples the held           be out of reset, so the gate stays shut through  reset_both, four-
+     status                                                the reset, and the minimum reset length          state reset check
+                                                           (interface, section 4.3) lets hclk see the
+                                                           request fall before the core can capture again.
+                                                           The plan's enable text now names the reset term
+C3   A commit written during the core reset is    low      None needed. While the core is in reset a        reset_core (access
+     taken after the first sector has opened               command ends with ERROR and is not carried out   in the first cycle
+                                                           later, and software commits again after the      after the reset)
+                                                           reset (interface, section 4.2)
 ==== ============================================ ======== ================================================ ====================

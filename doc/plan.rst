@@ -716,7 +716,9 @@ each enable that at least 16 register bits share. The minimum was chosen
 from synthesis trials of the release 1.1 RTL, given below with all ICG
 cells counted. Gates for smaller sets need their own enable logic and add
 cells, and larger minimums leave more multiplexers. The exclusions below
-changed no count at 16 bits.
+changed no count at 16 bits. With the macro gates and the crossing gates
+below, the release 2.0 RTL synthesizes to 87,161 cells, against 87,983
+without the crossing gates.
 
 ============  ========  ==========
 Minimum bits  Gates     Cells
@@ -731,18 +733,39 @@ none          4         100,476
 ============  ========  ==========
 
 The gates of the fit lanes, the solver and the merger stay as they are, and
-inferred gates may stand behind them. Three groups of registers keep their
-multiplexers.
+inferred gates may stand behind them. Two groups of registers keep their
+multiplexers or have nothing to gate.
 
 - The merger's find-loop registers (union, find, rank, memo, root-walk and
   pair registers) are left out, because their enable is decided from the
   equivalence-table data in the single cycle of section 5.3.
-- The receiving registers of the configuration, status and table crossings
-  in pcs_cdc keep their multiplexers, because synthesis gates no register
-  whose path has a timing exception. Each still loads only when its listed
-  synchronizer shows the request or acknowledge.
 - Registers without an enable (pipeline stages, synchronizers and counters
   that count in every cycle) have nothing to gate.
+
+Synthesis gates no register whose data path has a timing exception, so the
+receiving registers of the crossings in pcs_cdc would keep 794 multiplexers.
+They get gates in the RTL instead, listed below. Each opens in the cycles in
+which its registers load, and the configuration shadow's gate also opens
+while the core is in reset, so the shadow takes its reset value. Every
+enable is formed from a listed synchronizer's output, so each crossing's
+receiving register still follows from its synchronizer, now through the
+gate. Each gate opens in exactly the cycles in which the multiplexer that it
+replaces selected new data, so the reset behaviour of every crossing stays as
+the interface document gives it (Tortosa-PCS interface, section 4.2). The
+test enables are tied low in the RTL and joined to scan_en by the layout's
+scan step.
+
+==========================  =============  ================================================
+Gate                        Registers      Enable
+==========================  =============  ================================================
+u_cdc.u_shadow_gate         cfg_shadow     core reset, or the synchronized commit request
+                            (505 bits)     before its acknowledge
+u_cdc.u_status_gate         status_held,   status capture (the core is out of reset, its
+                            events_held    request is low and the synchronized
+                            (165 bits)     acknowledge is low)
+u_cdc.u_table_gate          table_data     start of a table command, or the end of a
+                            (128 bits)     table read
+==========================  =============  ================================================
 
 The run former's label and run registers, whose enable is the break
 decision, are gated. Their gate's check ends the break path ahead of the
