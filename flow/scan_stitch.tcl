@@ -153,8 +153,8 @@ foreach number [dict keys $chains] {
 # ============================================================================
 
 # Along each chain, groups of flops share a leaf buffer at their centre. The
-# leaves of a chain share a trunk buffer, and the trunks and clock gates hang
-# from one buffer at the port.
+# leaves of a chain share a trunk buffer, and the trunks hang from one
+# buffer at the port.
 proc place_buffer {block master name net_in net_out x y} {
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $net_in
@@ -166,12 +166,12 @@ proc place_buffer {block master name net_in net_out x y} {
 
 # Groups of SE pins along an order, each on a leaf buffer at its centre under
 # one trunk, which stands at the centre of its leaves.
-proc hang_enable_leaves {block name order} {
-    global leaf_master trunk_master root_net scan_enable_group
+proc hang_enable_leaves {block name order group_size parent_net} {
+    global leaf_master trunk_master
     set trunk_net [odb::dbNet_create $block scan_en_$name]
     set leaves {}
-    for {set first 0} {$first < [llength $order]} {incr first $scan_enable_group} {
-        set group [lrange $order $first [expr {$first + $scan_enable_group - 1}]]
+    for {set first 0} {$first < [llength $order]} {incr first $group_size} {
+        set group [lrange $order $first [expr {$first + $group_size - 1}]]
         set leaf_net [odb::dbNet_create $block scan_en_${name}_$first]
         set sum_x 0
         set sum_y 0
@@ -188,7 +188,7 @@ proc hang_enable_leaves {block name order} {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / [llength $leaves]}]
     set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves]}]
-    place_buffer $block $trunk_master scan_en_trunk_$name $root_net $trunk_net $x $y
+    place_buffer $block $trunk_master scan_en_trunk_$name $parent_net $trunk_net $x $y
 }
 
 set leaf_master  [$db findMaster $scan_buffer_leaf]
@@ -203,50 +203,68 @@ foreach iterm [$port_net getITerms] {
 
 dict for {number chain} $chains {
     lassign $chain clock order
-    hang_enable_leaves $block $number $order
+    hang_enable_leaves $block $number $order $scan_enable_group $root_net
 }
 
 # The test enables of the macro gates and of the gates that synthesis
 # inferred are tied low in the netlist. They join scan_en here, so that
-# every register and macro is clocked in shift. The gates go in bands from
-# north to south, turning at each band's end, and share leaves like flops.
+# every register and macro is clocked in shift, and the gates of the RTL
+# join them. The gates are cut into slices west to east, each under a trunk
+# of its own below a root buffer of the gates at the port, and each slice
+# runs in bands from north to south, turning at each band's end, with a
+# leaf for every few gates along the way.
+set gates_root_net [odb::dbNet_create $block scan_en_gates_root]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-set tied_gates {}
+set enable_gates {}
 foreach inst $gates {
     set se [$inst findITerm SE]
     set net [$se getNet]
-    if {$net eq $root_net} continue
+    if {$net eq $root_net} {
+        $se disconnect
+        lassign [centre $inst] x y
+        lappend enable_gates [list $x $y $inst]
+        continue
+    }
     set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
     if {$driver eq "" || [is_port $driver] || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
         error "clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
     }
     $se disconnect
-    if {![llength [$net getITerms]] || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $net
     }
     lassign [centre $inst] x y
-    lappend tied_gates [list [expr {int($y / ($scan_gate_band * $dbu))}] $x $inst]
+    lappend enable_gates [list $x $y $inst]
 }
-set order {}
-set band_index 0
-foreach band [lsort -unique -integer -decreasing [lmap gate $tied_gates { lindex $gate 0 }]] {
-    set row [lsort -integer -index 1 [lsearch -all -inline -exact -index 0 $tied_gates $band]]
-    if {$band_index % 2} { set row [lreverse $row] }
-    lappend order {*}[lmap gate $row { lindex $gate 2 }]
-    incr band_index
+set enable_gates [lsort -integer -index 0 $enable_gates]
+set per_slice [expr {max(1, int(ceil(double([llength $enable_gates]) / $scan_gate_slices)))}]
+for {set first 0} {$first < [llength $enable_gates]} {incr first $per_slice} {
+    set slice [lrange $enable_gates $first [expr {$first + $per_slice - 1}]]
+    set order {}
+    set band_index 0
+    foreach band [lsort -unique -integer -decreasing [lmap gate $slice { expr {int([lindex $gate 1] / ($scan_band_height * $dbu))} }]] {
+        set row {}
+        foreach gate $slice {
+            if {int([lindex $gate 1] / ($scan_band_height * $dbu)) == $band} { lappend row $gate }
+        }
+        set row [lsort -integer -index 0 $row]
+        if {$band_index % 2} { set row [lreverse $row] }
+        lappend order {*}[lmap gate $row { lindex $gate 2 }]
+        incr band_index
+    }
+    hang_enable_leaves $block gates_[expr {$first / $per_slice}] $order $scan_gate_group $gates_root_net
 }
-if {[llength $order]} {
-    hang_enable_leaves $block gates $order
-}
-puts "scan enable: [llength $order] clock gates joined scan_en"
+puts "scan enable: [llength $enable_gates] clock gates joined scan_en in [expr {int(ceil(double([llength $enable_gates]) / $per_slice))}] slices"
 
 set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 place_buffer $block $trunk_master scan_en_root_buffer $port_net $root_net \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
+place_buffer $block $trunk_master scan_en_gates_root_buffer $port_net $gates_root_net \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 4 * $dbu}]
 
 # ============================================================================
 # Results

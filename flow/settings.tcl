@@ -87,7 +87,8 @@ set scan_twins {
 set scan_chain_file        [file join [file dirname [info script]] .. constraints pcs_scan_chains.tcl]
 set scan_band_height       10.0
 set scan_enable_group      24
-set scan_gate_band         20.0
+set scan_gate_slices       8
+set scan_gate_group        12
 set scan_buffer_leaf       BUFx4_ASAP7_75t_R
 set scan_buffer_trunk      BUFx12f_ASAP7_75t_R
 set chain_spread           2
