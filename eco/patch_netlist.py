@@ -236,7 +236,9 @@ def clone_cone(netlist, sibling, new_flop_qn, leaf_map, tag, inverted):
 
     Register inputs of the copy are found behind buffers and inverters, so a
     leaf read in its true value takes the new register through one shared
-    inverter. Returns the net that drives the copy's D input."""
+    inverter. Where no gate is the sibling's own, its D input carries a leaf,
+    which is moved the same way. Returns the net that drives the copy's D
+    input."""
     d_net = netlist.net(sibling, "D")
     cone = netlist.fan_in([d_net])
     exclusive = set(cone)
@@ -275,9 +277,17 @@ def clone_cone(netlist, sibling, new_flop_qn, leaf_map, tag, inverted):
         copies.append((cell, mapped))
     for cell, mapped in copies:
         netlist.add(cell, f"eco_{tag}_{len(netlist.added)}", mapped)
-    if d_net not in renamed:
-        sys.exit(f"patch netlist: the D input of {sibling} is driven by no gate of its own")
-    return renamed[d_net], len(exclusive), leaves
+    if d_net in renamed:
+        return renamed[d_net], len(exclusive), leaves
+
+    # Behind a clock gate the D input may carry a leaf itself, through
+    # buffers and inverters that other loads share.
+    if not exclusive:
+        for source, parity in through_buffers(netlist, d_net):
+            if source in targets:
+                net = true_net(netlist, targets[source], inverted) if parity else targets[source]
+                return net, 0, {source}
+    sys.exit(f"patch netlist: the D input of {sibling} is driven by no gate of its own and carries no leaf")
 
 
 def read_functions(paths):
