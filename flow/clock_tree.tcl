@@ -42,6 +42,20 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $swapped_gates moved to the $gate_flavour flavour"
 
+# A gate whose registers need a tree of their own (more than a leaf drives)
+# takes the strongest gate. The lanes' gates drive 2,302 registers each, and
+# from ICGx1 their trees set the insertion delay of the whole clock.
+set large_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$sinks > $clock_leaf_sinks} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_large]
+        incr large_gates
+    }
+}
+puts "clock gates: $large_gates with more than $clock_leaf_sinks registers take $clock_gate_large"
+
 # ============================================================================
 # Macros off the tree
 # ============================================================================
@@ -149,6 +163,10 @@ estimate_parasitics -placement
 # ============================================================================
 # Repair
 # ============================================================================
+
+# The branch copies of the merger's gate load its enable net far from the
+# merger, and setup repair leaves some nets with slew just over the limit.
+repair_design
 
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -58,6 +58,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -90,18 +90,19 @@ proc macro_lead {pins mean} {
 # how much later the next level under the tap becomes. The estimate only
 # ranks the nets.
 proc hang_branch {branch pins nets mean} {
-    global branch_delay branch_wire_delay branch_reach branch_trials macro_branch_buffers
+    global branch_delay branch_gate_delay branch_wire_delay branch_reach branch_trials macro_branch_buffers
     global macro_lead_least macro_lead_most branch_load_weight branch_tap_shares dbu
     lassign $branch tap tap_pin tap_masters buffer
     set middle [expr {($macro_lead_least + $macro_lead_most) / 2.0}]
     set target [expr {$mean - $middle}]
     lassign [$buffer getLocation] x y
+    set first_delay [expr {[string match ICG* [[$tap getMaster] getName]] ? $branch_gate_delay : $branch_delay}]
     set ranked {}
     dict for {net place} $nets {
         lassign $place tap_x tap_y arrival
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
         if {$distance > $branch_reach} continue
-        set estimate [expr {$arrival + $branch_delay + $branch_wire_delay * $distance}]
+        set estimate [expr {$arrival + $first_delay + $branch_wire_delay * $distance}]
         lappend ranked [list [expr {abs($estimate - $target)}] $net $tap_x $tap_y]
     }
     if {![llength $ranked]} {

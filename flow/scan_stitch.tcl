@@ -154,7 +154,7 @@ foreach number [dict keys $chains] {
 
 # Along each chain, groups of flops share a leaf buffer at their centre. The
 # leaves of a chain share a trunk buffer, and the trunks hang from one
-# buffer at the port.
+# buffer at the port through a few branch buffers.
 proc place_buffer {block master name net_in net_out x y} {
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $net_in
@@ -259,6 +259,34 @@ for {set first 0} {$first < [llength $enable_gates]} {incr first $per_slice} {
     hang_enable_leaves $block gates_[expr {$first / $per_slice}] $order $scan_gate_group $gates_root_net
 }
 puts "scan enable: [llength $enable_gates] clock gates joined scan_en in [expr {int(ceil(double([llength $enable_gates]) / $per_slice))}] slices"
+
+# A root net with a trunk of every chain across the die had 0.46 ns of slew
+# at the trunks, so the trunks of each root are grouped west to east under
+# branch buffers at their centres.
+proc branch_root {block net name per_branch} {
+    global trunk_master
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend loads [list $x $y $iterm]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $per_branch} {
+        set group [lrange $loads $first [expr {$first + $per_branch - 1}]]
+        set branch_net [odb::dbNet_create $block scan_en_${name}_branch_$first]
+        foreach entry $group {
+            set iterm [lindex $entry 2]
+            $iterm disconnect
+            $iterm connect $branch_net
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+        place_buffer $block $trunk_master scan_en_branch_${name}_$first $net $branch_net $x $y
+    }
+}
+
+branch_root $block $root_net chains $scan_trunks_a_branch
+branch_root $block $gates_root_net gates $scan_trunks_a_branch
 
 set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 place_buffer $block $trunk_master scan_en_root_buffer $port_net $root_net \

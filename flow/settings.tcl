@@ -89,6 +89,7 @@ set scan_band_height       10.0
 set scan_enable_group      24
 set scan_gate_slices       8
 set scan_gate_group        12
+set scan_trunks_a_branch   4
 set scan_buffer_leaf       BUFx4_ASAP7_75t_R
 set scan_buffer_trunk      BUFx12f_ASAP7_75t_R
 set chain_spread           2
@@ -130,6 +131,11 @@ set clock_max_skew         30.0
 # insertion; sign-off's clock slew limit is 60 ps at TT.
 set clock_max_slew         45.0
 
+# The most sinks that a leaf of the tree drives, and the gate for a gate
+# with more than that behind it
+set clock_leaf_sinks       64
+set clock_gate_large       ICGx4_ASAP7_75t_L
+
 # Tree targets at SS, for every register of a clock: skew within 5 % of the
 # core period, insertion within a quarter of it for the chip's tree to match.
 set clock_skew_most        60.0
@@ -152,9 +158,16 @@ set mean_sample            200
 # under the tap
 set branch_reach           250.0
 set branch_delay           50.0
+# A clock gate as the branch's first cell takes about 20 ps more than a
+# buffer, and the nets ranked without it left the sector buffer macros'
+# leads at 39 to 57 ps after routing.
+set branch_gate_delay      70.0
 set branch_wire_delay      0.3
 set branch_trials          6
-set branch_tap_shares      {0.0 0.5}
+# The first cell stands beside the tree net's driver, so the branch's long
+# wire hangs on its own output. Halfway to the macro, the wire slowed a
+# tree net by 88 ps and the registers under it came out at 304 ps.
+set branch_tap_shares      {0.0}
 set branch_load_weight     3.0
 
 # Registers on port paths stay within this share of the period, or this
