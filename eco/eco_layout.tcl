@@ -164,8 +164,9 @@ puts [format "eco global routes: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f p
 # New registers on the clock tree
 # ============================================================================
 
-# Every new register must hang from a leaf of the existing tree, so the tree
-# keeps its buffers and only gains sinks.
+# Every new register must hang from a net of the existing tree, driven by a
+# tree buffer or a clock gate, so the tree keeps its cells and only gains
+# sinks.
 set file [open $::env(FLOW_NEW_REGISTERS)]
 set registers [lmap line [split [read $file] \n] { expr {[lindex $line 0] eq "new" ? [lindex $line 1] : [continue]} }]
 close $file
@@ -176,8 +177,8 @@ foreach name $registers {
     }
     set net [[$inst findITerm CLK] getNet]
     set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0]
-    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} {
-        error "new register $name takes its clock from [$net getName], not from a leaf of the tree"
+    if {$driver eq "" || !([string match clkbuf_* [$driver getName]] || [string match ICG* [[$driver getMaster] getName]])} {
+        error "new register $name takes its clock from [$net getName], not from a net of the tree"
     }
     puts "eco: $name on [$net getName]"
 }

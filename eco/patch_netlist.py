@@ -412,51 +412,6 @@ def window_chains(netlist, functions, inverted):
     slices["high"][0]["terms"] = (polar_net(netlist, range_qn, polarity[0], inverted), r_net)
     slices["low"][0]["terms"] = (polar_net(netlist, range_qn, not polarity[0], inverted), r_net)
 
-    # Bit 0's own gates: their support is the two registers' bit 0. Of their
-    # nets that leave them, the sum bits go on to the bounds and the carries
-    # into the chains' bit 1.
-    leaves = {range_qn, break_qn}
-    supports = {}
-
-    def support(net):
-        if net not in supports:
-            driver = netlist.drivers.get(net)
-            if net in leaves or driver is None or driver[0] not in window:
-                supports[net] = frozenset([net])
-            else:
-                found = frozenset()
-                for pin, source in netlist.instances[driver[0]][1].items():
-                    if pin not in OUTPUT_PINS:
-                        found |= support(source)
-                supports[net] = found
-        return supports[net]
-
-    group = set()
-    for name in window:
-        for pin, net in netlist.instances[name][1].items():
-            if pin in OUTPUT_PINS and support(net) <= leaves:
-                group.add(name)
-    chain_in = {(name, pin) for side in slices for name, pin in slices[side][1]["chain_pins"]}
-    sums = []
-    for name in sorted(group):
-        for pin, net in netlist.instances[name][1].items():
-            if pin not in OUTPUT_PINS:
-                continue
-            outside = [(load, load_pin) for load, load_pin in netlist.loads[net] if load not in group]
-            if not outside:
-                continue
-            table = tuple(evaluate(netlist, functions, net, {range_qn: not a, break_qn: not b}, window)
-                          for a in (False, True) for b in (False, True))
-            if table in ((False, True, True, False), (True, False, False, True)):
-                sums.append((net, table[0]))
-            elif table in ((False, False, True, True), (True, True, False, False),
-                           (False, True, False, True), (True, False, True, False)):
-                continue
-            elif not all(entry in chain_in for entry in outside):
-                sys.exit(f"patch netlist: bit 0 net {net} of the window leaves for {outside}")
-    if not sums:
-        sys.exit("patch netlist: no sum of bit 0 found in the window")
-
     # Bit 15 of each chain ends in its carry out, as the adder's inverted
     # carry and as majority gates.
     for side in slices:
@@ -474,7 +429,7 @@ def window_chains(netlist, functions, inverted):
                     top["carry_nets"].append((pins["CON"], not polarity[15]))
             else:
                 top["carry_nets"].append((pins["Y"], polarity[15] != cell.startswith("MAJI")))
-    return window, polarity, slices, {"sums": sums}
+    return window, polarity, slices, {"range": range_qn, "break": break_qn}
 
 
 def sweep(netlist, window):
@@ -557,15 +512,17 @@ def main():
         number = chain_of[sibling]
         order = chains[number]
         position = order.index(sibling)
-        if position + 1 < len(order):
-            following = order[position + 1]
-            scan_in = netlist.net(following, "SI")
-            netlist.connect(following, "SI", qn)
-        else:
-            # Last flop of its chain: the new one goes ahead of it
-            following = sibling
-            scan_in = netlist.net(sibling, "SI")
-            netlist.connect(sibling, "SI", qn)
+        following = order[position + 1] if position + 1 < len(order) else sibling
+        scan_in = netlist.net(following, "SI")
+        # A flop on the clock above its sibling's gate is clocked ahead of the
+        # gated flop that follows it in the chain, so its scan output passes
+        # a buffer for hold at FF. Behind the last flop of a chain, the new
+        # one goes ahead of it.
+        scan_out = qn
+        if clock != pins["CLK"]:
+            scan_out = netlist.new_net("scan")
+            netlist.add("BUFx2_ASAP7_75t_R", f"eco_scan_{len(netlist.added)}", {"A": qn, "Y": scan_out})
+        netlist.connect(following, "SI", scan_out)
         order.insert(order.index(following), name)
         netlist.add(cell, name, {"CLK": clock, "D": d_net, "SE": pins["SE"], "SI": scan_in, "QN": qn})
         flops[name] = qn
@@ -748,11 +705,37 @@ def main():
             drive(adder, "SN", sums[side, bit])
             drive(adder, "CON", carries[side, bit + 1])
 
-    # Bit 0 of both bounds is the compressed sum.
-    for net, inverted_sum in bit0["sums"]:
-        source = sums["high", 0] if polarity[0] == inverted_sum else sums["low", 0]
-        for load, pin in list(netlist.loads[net]):
-            netlist.connect(load, pin, source)
+    # Bit 0: synthesis may build its sum into other gates of the bounds, so
+    # the window's own gates read R[0] as the three-term sum bit
+    # u = R[0] ^ T0[0] ^ S[0] and T0[0] as zero. They then give bit 0 of both
+    # bounds, since the low bound reads R[0] inverted, and carry nothing into
+    # bit 1, whose chain pins now take S. The compressors' sums are u and its
+    # complement, as their three inputs share a polarity on the high side and
+    # differ in R on the low side.
+    u_true = sums["low", 0] if polarity[0] else sums["high", 0]
+    u_complement = sums["high", 0] if polarity[0] else sums["low", 0]
+    constants = {}
+
+    def constant(value):
+        if value not in constants:
+            constants[value] = netlist.new_net(f"window_{int(value)}")
+            cell, pin = ("TIEHIx1_ASAP7_75t_R", "H") if value else ("TIELOx1_ASAP7_75t_R", "L")
+            netlist.add(cell, f"eco_window_tie_{int(value)}", {pin: constants[value]})
+        return constants[value]
+
+    bit0_sources = {bit0["range"]: "range", bit0["break"]: "break"}
+    for name in sorted(window):
+        cell, pins = netlist.instances[name][:2]
+        if cell.startswith(("BUF", "HB", "INV")) or name in netlist.added:
+            continue
+        for pin, net in list(pins.items()):
+            if pin in OUTPUT_PINS:
+                continue
+            term, true_value = read_term(netlist, net, bit0_sources)
+            if term == "range":
+                netlist.connect(name, pin, u_true if true_value else u_complement)
+            elif term == "break":
+                netlist.connect(name, pin, constant(not true_value))
 
     # New chains, which drive the base chains' sum and carry nets
     zero = netlist.new_net("window_zero")
