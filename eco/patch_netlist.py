@@ -514,15 +514,8 @@ def main():
         position = order.index(sibling)
         following = order[position + 1] if position + 1 < len(order) else sibling
         scan_in = netlist.net(following, "SI")
-        # A flop on the clock above its sibling's gate is clocked ahead of the
-        # gated flop that follows it in the chain, so its scan output passes
-        # a buffer for hold at FF. Behind the last flop of a chain, the new
-        # one goes ahead of it.
-        scan_out = qn
-        if clock != pins["CLK"]:
-            scan_out = netlist.new_net("scan")
-            netlist.add("BUFx2_ASAP7_75t_R", f"eco_scan_{len(netlist.added)}", {"A": qn, "Y": scan_out})
-        netlist.connect(following, "SI", scan_out)
+        # Behind the last flop of a chain, the new one goes ahead of it.
+        netlist.connect(following, "SI", qn)
         order.insert(order.index(following), name)
         netlist.add(cell, name, {"CLK": clock, "D": d_net, "SE": pins["SE"], "SI": scan_in, "QN": qn})
         flops[name] = qn
