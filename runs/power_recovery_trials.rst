@@ -124,15 +124,53 @@ saved 20.0 mW against the 18.9 mW that the plan expected from the enable
 duties. The register gates saved 7.4 mW in the registers and 0.8 mW in the
 clock trees.
 
-4. Not checked
+4. Sign-off of T8
+=================
+
+``signoff run signoff/pcs.toml --record`` ran on the base layout of T8 (the
+flow of commit ``ea2a75f``) and was stopped after 18 of its checks had
+passed and one had failed, because both misses below change the layout.
+Its record was not written.
+
+.. code-block:: none
+
+   PASS  equiv        ...
+   PASS  crossings    8 of 8 items passed, 215 s
+   PASS  slack        36 of 36 items passed, 998 s
+   PASS  power        4 of 4 items passed, 1068 s
+   FAIL  electrical   11 of 13 items passed, 989 s
+           fail slew/func/SS: 22 pins over; worst u_merger_gate.u_icg/SE 0.4114 ns (at most 0.32), u_merger_u_desc_table_u_macro_clock_tap/SE 0.4106 ns (at most 0.32)
+
+The branch copies of the macro gates took the scan enable net of the gate
+that they replace, and stand far from its leaf. The flow's final floorplan
+check also failed on the routed layout of T8:
+
+.. code-block:: none
+
+   FLOORPLAN FAIL utilization 57.27 % misses 56 %
+
+The placed layout held 55.81 %, and the cells grew by 5.4 % from placement
+to the routed layout (release 1.1: 1.7 %), in the trees behind the gates and
+in hold and electrical repair. The next layout gives each branch gate a
+scan enable leaf of its own, beside it, under a trunk for each half of the
+die, and sizes the core for 6 % of growth in place of 4 %, which puts the
+placed layout near 55.3 % and the routed one near 56.7 %.
+
+5. Not checked
 ==============
 
-T1 to T6 are trials. The whole sign-off ran on none of them, and the late
-revision ran on T5 only, where it added 229 cells and left a hold miss of
--3.05 ps at FF on the scan path from a new RUN_SCALE flop, clocked above its
-siblings' gate, into the gated flop that follows it in the chain. The patch
-now puts a buffer on that scan output. The run-break margin check failed as
-it should on the placed T1 layout with its bound raised to 300 ps
-(``run-break margin under 300.0 ps: ring_state_read has 258.0 ps``); its
-part for gate enables found no path from the break decision to a gate
-enable on any trial, so that part has not been seen to fail.
+T1 to T8 are trials, and the whole sign-off ran on none of them. The late
+revision ran on T5 and T8. On T5 it added 229 cells and left a hold miss of
+-3.05 ps at FF on the scan hop from a new RUN_SCALE flop, clocked above its
+siblings' gate, into the gated flop that follows it in its chain. A buffer
+that the patch put on that hop was taken out again by the layout tool's
+netlist update, and on T8 the hop missed by 8.1 ps. The late layout stage
+now repairs hold under 3 ps at FF with every base cell held, which added 47
+hold buffers and took the late revision to 243 cells and +5.4 ps of hold at
+FF on T8.
+
+The run-break margin check failed as it should on the placed T1 layout with
+its bound raised to 300 ps (``run-break margin under 300.0 ps:
+ring_state_read has 258.0 ps``). Its part for gate enables found no path
+from the break decision to a gate enable on any trial, so that part has
+not been seen to fail.

@@ -49,4 +49,16 @@ rebuild                release run       45.6                                   
 Release 1.1, clean     both revisions,   45.7,     0         7.9, 8.3   2         0      57,926 core; late
 rebuild                release run,      45.6                                            233 cells added
                        both signed off
+Gated netlist, T1      routed, filled,   32.8      0         7.5        --        0      55,719 core; clock
+                       streamed, own                                                     report fails
+                       timing
+Gated netlist, T3      routed, own       32.7      0         2.5        --        0      55,719 core; sign-off
+                       timing, partial                                                   slew fails on scan
+                       sign-off                                                          enable
+Gated netlist, T5      routed, late      26.6      0         6.0        --        0      55,579 core; clock
+                       layout, partial                                                   report fails
+                       sign-off
+Gated netlist, T8      routed, late      28.2      0         8.5, 5.4   1         0      55,579 core; late
+                       layout, partial                                                   243 cells added
+                       sign-off
 =====================  ================  ========  ========  =========  ========  =====  ======================
