@@ -158,6 +158,8 @@ dict for {inst pins} $macro_pins {
 }
 
 hang_macros $block $branches $macro_pins
+feed_tap_enables $block
+detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
@@ -176,6 +178,7 @@ detailed_placement
 # the branches are checked again before a last hold repair.
 estimate_parasitics -placement
 hang_macros $block $branches $macro_pins
+feed_tap_enables $block
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -31,9 +31,9 @@ set dbu   [$block getDefUnits]
 # Core size
 # ============================================================================
 
-# Utilization counts the cells as they will be at placement, with scan flops,
-# taps and macros. Port buffers, the scan enable tree and repair add about
-# placement_growth to the cell area after this point.
+# Utilization counts the cells as they will be in the layout, with scan
+# flops, taps and macros. The cells grow by placement_growth after this
+# point, which sizes the core between the placed and the routed layout.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

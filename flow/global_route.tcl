@@ -54,6 +54,8 @@ lassign [standing_branches $block] branches macro_pins
 
 global_route -start_incremental
 hang_macros $block $branches $macro_pins
+feed_tap_enables $block
+detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -204,3 +204,63 @@ proc standing_branches {block} {
     }
     list $branches $macro_pins
 }
+
+# The test enable of each gate that heads a macro branch, on a leaf of its
+# own beside it. The copies stand far from the leaves of the gates that they
+# replace, and a shared leaf left 0.41 ns of slew on its pins. The leaves
+# hang from one trunk for each half of the die, west and east, on the root
+# net of the gates' scan enable. Called after each hanging, it places the
+# leaves and trunks again where they stand.
+proc feed_tap_enables {block} {
+    global scan_buffer_leaf scan_buffer_trunk
+    set db [ord::get_db]
+    set root [$block findNet scan_en_gates_root]
+    if {$root eq "NULL"} {
+        error "no scan enable root of the clock gates"
+    }
+    set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set halves {west {} east {}}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match *_clock_tap $name] || ![string match ICG* [[$inst getMaster] getName]]} continue
+        set leaf [$block findInst scan_en_tap_$name]
+        if {$leaf eq "NULL"} {
+            set leaf_net [odb::dbNet_create $block scan_en_tap_${name}_net]
+            set leaf [odb::dbInst_create $block [$db findMaster $scan_buffer_leaf] scan_en_tap_$name]
+            [$leaf findITerm Y] connect $leaf_net
+            set se [$inst findITerm SE]
+            $se disconnect
+            $se connect $leaf_net
+        }
+        lassign [$inst getLocation] x y
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        set half [expr {$x < $die_middle ? "west" : "east"}]
+        dict lappend halves $half $leaf
+    }
+    dict for {half leaves} $halves {
+        if {![llength $leaves]} continue
+        set trunk [$block findInst scan_en_taps_$half]
+        if {$trunk eq "NULL"} {
+            set trunk_net [odb::dbNet_create $block scan_en_taps_${half}_net]
+            set trunk [odb::dbInst_create $block [$db findMaster $scan_buffer_trunk] scan_en_taps_$half]
+            [$trunk findITerm A] connect $root
+            [$trunk findITerm Y] connect $trunk_net
+        }
+        set trunk_net [[$trunk findITerm Y] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach leaf $leaves {
+            set input [$leaf findITerm A]
+            if {[$input getNet] ne $trunk_net} {
+                if {[$input getNet] ne "NULL"} { $input disconnect }
+                $input connect $trunk_net
+            }
+            lassign [$leaf getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $trunk setLocation [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
+        $trunk setPlacementStatus PLACED
+    }
+}
