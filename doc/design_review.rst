@@ -150,10 +150,10 @@ Q3   The plan said that every gate is forced on   low      Section 7 gives the r
      while core_rst_n is low, which is false for           the two cycles that the reset takes through the
      the cycles of the reset synchronizer                  synchronizer, which completes that access as an
                                                            ungated clock would
-Q4   The limit of 88,000 synthesized cells lies   low      The count of the release 2.0 synthesis is        synth_cells goal of
-     within the draw-to-draw variation of the              recorded in its run record. The target is the    both revisions
-     trials (hundreds of cells)                            release's and stays, and a miss stays in the
-                                                           pending list with its figure
+Q4   The limit of 88,000 synthesized cells lies   low      The target is the release's and stays. The       synth_cells goal of
+     within the draw-to-draw variation of the              crossing gates (plan, section 11.3) took the     both revisions
+     trials (hundreds of cells)                            base to 87,161 cells and the late revision to
+                                                           87,058, which leaves about 840 cells of margin
 C1   hresetn during a commit or table command     high     None needed. The case assumes that hresetn       reset_ahb,
      resets the held word while the core takes             clears the held configuration and table command, reset_both (hresetn
      it, so the shadow loads a mix                         but the crossing never resets held data          in every cycle of a

@@ -15,6 +15,11 @@ has two clocks, core_clk at 850 MHz and hclk at 400 MHz, and one supply pair,
 VDD and VSS. The chip places it as a macro, routes to its pins on the edges and
 feeds its supply straps from the chip grid above it.
 
+These notes describe release 2.0. Its outline is smaller than that of
+release 1.1 and every pin has moved along its edge, so a chip floorplan made
+for release 1.1 must take the new abstract (section 3). The ports, the pin
+order and the pin edges are unchanged.
+
 The block ships in two revisions. The base revision keeps the fixed run-break
 threshold. The late revision makes the run break range-scaled and is a
 functional ECO on the routed base layout, with the macros, pins, power grid
@@ -89,20 +94,21 @@ The views target fails on any of the following misses:
 - for the late revision, any pin or supply shape or the outline differs from
   the base abstract.
 
-``make views`` and ``make eco-views`` in the clean ``make signoff`` of commit
-``1364e46`` passed on both revisions and gave the figures below. Each range
-runs from the early to the late arc, at a clock slew of 0 ps and the least
-load of the table.
+``make views`` and ``make eco-views`` passed on both revisions in the build
+of release 2.0 before its release run. The figures below come from the views
+of the release 2.0 layout (trial T9 of the run record of the layout trials of
+the gated netlist). Each range runs from the early to the late arc, at a
+clock slew of 0 ps and the least load of the table.
 
 =================================== ================ ================
 Figure (ps)                         Base             Late
 =================================== ================ ================
-lbl_tvalid after core_clk, SS       507.5 to 673.1   507.6 to 673.6
-lbl_tvalid after core_clk, TT       358.4 to 495.1   358.4 to 495.5
-lbl_tvalid after core_clk, FF       274.7 to 393.6   274.8 to 393.9
-core_clk insertion in the model, SS 187.3 to 285.7   187.5 to 285.8
-core_clk insertion in the model, TT 142.1 to 213.2   142.3 to 213.2
-core_clk insertion in the model, FF 113.1 to 173.2   113.3 to 173.3
+lbl_tvalid after core_clk, SS       470.5 to 576.2   470.7 to 577.2
+lbl_tvalid after core_clk, TT       340.0 to 428.2   340.1 to 428.9
+lbl_tvalid after core_clk, FF       266.0 to 343.9   266.1 to 344.4
+core_clk insertion in the model, SS 194.0 to 311.7   194.1 to 311.7
+core_clk insertion in the model, TT 144.9 to 230.9   144.9 to 231.0
+core_clk insertion in the model, FF 114.8 to 188.3   114.8 to 188.3
 =================================== ================ ================
 
 The late abstract equals the base abstract in all 375 pins (373 signal pins,
@@ -129,7 +135,7 @@ Note the following about the models.
 3. Outline and pins
 ===================
 
-The outline is a rectangle of 300.252 x 200.168 um with its origin at the
+The outline is a rectangle of 295.592 x 197.061 um with its origin at the
 south-west corner, in both revisions. Every signal pin sits on the die edge
 as a shape 0.024 um wide and 0.084 um deep. The south edge has no pins.
 
@@ -149,19 +155,19 @@ and last pins.
 ===================== ====== ===== ===== ============== ============ ====================
 Group                 Edge   Layer Pins  First pin      Last pin     Span (um)
 ===================== ====== ===== ===== ============== ============ ====================
-Scan                  north  M5    34    scan_en        scan_out[0]  x 11.100 to 85.116
-Clocks and resets     north  M5    4     core_rst_n     hresetn      x 87.372 to 94.092
-AHB control, address  north  M5    20    ahb_hsel       ahb_haddr[0] x 96.300 to 138.924
-AHB data, response    north  M5    67    ahb_hwdata[31] irq          x 141.180 to 289.116
-Points in             west   M4    50    pts_tvalid     pts_tdata[0] y 98.172 to 189.228
-Labels out            east   M4    67    lbl_tvalid     lbl_tdata[0] y 97.452 to 128.460
-Descriptors out       east   M4    131   dsc_tvalid     dsc_tdata[0] y 128.940 to 189.948
+Scan                  north  M5    34    scan_en        scan_out[0]  x 11.100 to 83.868
+Clocks and resets     north  M5    4     core_rst_n     hresetn      x 86.076 to 92.700
+AHB control, address  north  M5    20    ahb_hsel       ahb_haddr[0] x 94.860 to 136.764
+AHB data, response    north  M5    67    ahb_hwdata[31] irq          x 138.972 to 284.508
+Points in             west   M4    50    pts_tvalid     pts_tdata[0] y 98.124 to 186.156
+Labels out            east   M4    67    lbl_tvalid     lbl_tdata[0] y 97.452 to 127.404
+Descriptors out       east   M4    131   dsc_tvalid     dsc_tdata[0] y 127.884 to 186.828
 ===================== ====== ===== ===== ============== ============ ====================
 
 The floorplan spreads the 125 north pins evenly over the edge less 10 um at
 each corner, and the side pins over the logic band above the macro row, from
 the macro row to 10 um below the north edge. In the abstract the pins stand
-2.208 to 2.256 um apart on the north edge, 1.824 to 1.872 um on the west edge
+2.160 to 2.208 um apart on the north edge, 1.776 to 1.824 um on the west edge
 and 0.432 to 0.480 um on the east edge, each snapped to a routing track.
 
 4. Supply
@@ -174,25 +180,30 @@ given below.
 ====== ===== =========== ============================ ====== =================
 Net    Layer Width (um)  Centres, x (um)              Straps Extent, y (um)
 ====== ===== =========== ============================ ====== =================
-VSS    M7    0.544       7.56 + 10.8 k, k = 0 to 26   27     2.151 to 197.919
-VDD    M7    0.544       12.96 + 10.8 k, k = 0 to 26  27     2.151 to 197.919
+VSS    M7    0.544       7.56 + 10.8 k, k = 0 to 26   27     2.151 to 194.679
+VDD    M7    0.544       12.96 + 10.8 k, k = 0 to 25  26     2.151 to 194.679
 ====== ===== =========== ============================ ====== =================
 
 The block assumes that the chip grid's M8 straps run east to west every 24 um
 for each net, VDD at y = 6 + 24 k and VSS at y = 18 + 24 k, and that the chip
 places the M7 to M8 vias where they cross the block's straps. On this outline
-that gives 8 feed points on every strap, 216 for each net, and the block's
-IR-drop check takes its sources at these points.
+that gives 8 feed points on every strap, 208 for VDD and 216 for VSS, and the
+block's IR-drop check takes its sources at these points.
 
-The release run measured the power at TT on the sustained workload and the
-static drop given below, against the 3 % that the block may use.
+In the build of release 2.0 before its release run, the sign-off run on the
+base layout measured the power at TT on the sustained workload and the static
+drop given below, against the 3 % that the block may use. The macros' figure
+is their Liberty power of 10.8 mW plus the 35.0 mW assumed for them
+(section 8).
 
 ======== ============ ============= ============ ============
 Revision Power (mW)   Macros (mW)   Drop, VDD    Drop, VSS
 ======== ============ ============= ============ ============
-Base     88.2         65.8          1.38 %       1.50 %
-Late     88.3         65.8          1.38 %       1.51 %
+Base     58.7         45.8          0.75 %       0.61 %
+Late     --           --            --           --
 ======== ============ ============= ============ ============
+
+The late revision has not been measured yet. Its sign-off run follows.
 
 5. Clocks and resets
 ====================
@@ -201,14 +212,14 @@ The two clocks are asynchronous. Their constraints and the mean register
 arrival of the base views are given below. The arrival at SS with the SDC's
 driving cell at the clock port is the one in the constraint views, and the
 arrivals without it are those of the timing model sessions. The late views
-differ by at most 0.3 ps.
+differ by at most 0.2 ps.
 
 ============ ========= ============= ============ ============== ======================
 Clock        Period    Uncertainty,  Uncertainty, Mean arrival,  Mean arrival, no
              (ns)      setup (ps)    hold (ps)    SS, SDC (ps)   driver, SS/TT/FF (ps)
 ============ ========= ============= ============ ============== ======================
-core_clk     1.176     35            8            265.3          254.5 / 190.0 / 154.2
-hclk         2.5       75            8            135.2          125.0 / 94.9 / 78.5
+core_clk     1.176     35            8            281.6          271.4 / 204.0 / 166.5
+hclk         2.5       75            8            174.0          163.8 / 122.7 / 99.7
 ============ ========= ============= ============ ============== ======================
 
 Port delays count from the mean clock arrival of the block's own registers,
@@ -251,11 +262,15 @@ Chains       Clock     Flops a chain
 14 and 15    hclk      742 or 743
 ============ ========= ========================
 
-The 16 chains hold 17,690 flops. Every clock gate passes its clock while
-scan_en is 1. The late revision keeps the chains and their ports, and each of
-its 40 new flops joins the chain of a base neighbour on its own clock, so
-chain 4 has 1,164 flops, chain 5 1,167, chain 11 1,173 and chain 15 751 in
-the late revision. The other chains keep their base lengths.
+The 16 chains hold 17,690 flops. The clocks of eleven macros and of most
+registers pass through clock gates inside the block. Every gate is open while
+scan_en is 1, and the gates change no value and no cycle at any port
+(Tortosa-PCS interface, section 2.1).
+
+The late revision keeps the chains and their ports, and each of its 40 new
+flops joins the chain of a base neighbour on its own clock, so chain 5 has
+1,165 flops, chain 6 1,162, chain 11 1,177 and chain 15 750 in the late
+revision. The other chains keep their base lengths.
 
 7. Layers and blockages
 =======================
@@ -291,12 +306,13 @@ estimates in both revisions:
 
 - the macros' clock-to-output, setup and hold at SS and FF, and so the
   internal slack of every path that starts or ends at a macro,
-- the macros' power, which is 65.7 mW of the 88.2 mW of section 4,
+- the macros' power, which is 45.8 mW of the 58.7 mW of section 4,
 - the static IR drop, which assumes 3 mW for each 256x128 macro and 1 mW for
   each other macro.
 
 Every port of the block is registered, so no arc of the timing models runs
 through a macro, and the models' own figures do not rest on the macro views.
 
-The late revision's views were written from the layout of the release
-build, which is signed off with the base (README, section 1).
+The views of both revisions were written from the layouts of the build of
+release 2.0 before its release run. Release 2.0 is not signed off yet, and
+the release run of the same commit follows.

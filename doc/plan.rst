@@ -474,9 +474,12 @@ and sites (0.054 um) within the die less its margins, so the north and east
 margins come out slightly wider. For the netlist of release 1.1 this gave a
 die of 300.252 x 200.168 um (60,100 um², aspect 1.5000) and a core of
 295.920 x 195.750 um (57,927 um²). The gated netlist of release 2.0 (section
-11) gives a die of 294.267 x 196.178 um (57,728 um², aspect 1.5000) and a
-core of 289.926 x 191.700 um (55,579 um²), with margins of 2.181 um east and
-2.318 um north.
+11) gives a die of 295.592 x 197.061 um (58,250 um², aspect 1.5000) and a
+core of 291.222 x 192.510 um (56,063 um²), with margins of 2.210 um east and
+2.391 um north. Its cells grow by about 9 % from synthesis to the routed
+layout, against about 6 % before, because of the trees behind the clock
+gates, so the core is sized for 6 % of growth after placement, which puts
+the placed layout at 55.3 % and the routed one at 56.8 %.
 
 9.2 Macro row
 -------------
@@ -492,11 +495,11 @@ east.
 
 A macro's pins are on one edge, so each pair faces one channel with its pins,
 and backs without pins abut. The row holds 183.9 um of macros, which leaves
-106.3 um for six channels of 17.7 um in release 2.0 (18.6 um in release 1.1).
+107.3 um for six channels of 17.9 um in release 2.0 (18.6 um in release 1.1).
 The channels hold the read registers and multiplexers of their macros. The
 equivalence table and the ring state sit in the east of the logic band, above
 the row, beside the run former and merger. The logic band above the row is
-108 um tall (112 um in release 1.1).
+108.5 um tall (112 um in release 1.1).
 
 9.3 Pins
 --------
@@ -795,10 +798,10 @@ The outline is derived again by the rules of section 9.1 from the new
 netlist, at 56 % utilization and exactly 3:2. The macro row, the band macros,
 the grid, the pins and the chains follow from the same scripts, and the pin
 order stays. The new netlist's cell area is about 1,250 um2 less. Its
-floorplan gives a die of 294.267 x 196.178 um (57,728 um2) and a core of
-289.926 x 191.700 um (section 9.1), so the six channels of the macro row
-narrow from 18.6 to 17.7 um and the logic band from 112 to 108 um. Every pin
-moves with its edge, and the integration notes give the new positions.
+floorplan gives a die of 295.592 x 197.061 um (58,250 um2) and a core of
+291.222 x 192.510 um (section 9.1), so the six channels of the macro row
+narrow from 18.6 to 17.9 um and the logic band from 112 to 108.5 um. Every
+pin moves with its edge, and the integration notes give the new positions.
 
 The expected figures of the release are given below. The savings of the
 register gates are estimates, and the routed layout's power report replaces
@@ -812,7 +815,7 @@ Registers and clock trees, mW   19.5             about 12
 Combinational logic, mW         3.0              about 3
 power_mw                        88.2             about 62, at most 75.0
 Synthesized cells               100,463          about 87,950, at most 88,000
-Die, um2                        60,101           57,728
+Die, um2                        60,101           58,250
 Run-break reserve at SS         271.4 ps         at least 100 ps
 ==============================  ===============  ===================
 

@@ -10,9 +10,10 @@ turn register enables into clock gates (Tortosa-PCS plan, section 11). The
 layout trials below each ran the whole base flow from the changed stage to
 GDS, and were judged by the flow's routed reports and its clock report at
 SS and FF. The outline comes from the floorplan script's rule: a die of
-294.611 x 196.407 um (57,864 um2) for T1 to T3, and 294.267 x 196.178 um
-(57,728 um2) from T5 on, whose netlist has the crossing gates, against
-300.252 x 200.168 um in release 1.1.
+294.611 x 196.407 um (57,864 um2) for T1 to T3, 294.267 x 196.178 um
+(57,728 um2) for T5 to T8, whose netlist has the crossing gates, and
+295.592 x 197.061 um (58,250 um2) for T9, whose core is sized for more
+growth, against 300.252 x 200.168 um in release 1.1.
 
 The trials are given below. Slack and hold are the flow's own routed
 figures, which read about 11 ps more pessimistic in setup than the sign-off's
@@ -48,6 +49,10 @@ T7   branch tap nets ranked with a       87,161   +36.0     3.2 / 3.2   303.9   
 T8   branch taps beside their tree       87,161   +28.2     8.5 / 8.5   281.4       35.2       clock report passes; leads
      net's driver                                                                              40.7 to 64.4 ps, router
                                                                                                DRC 0, overflow 1
+T9   scan enable leaf of each branch     87,161   +27.7     6.3 / 6.3   298.4       29.6       every own check passes;
+     gate, core sized for 6 % growth                                                           leads 54.1 to 75.3 ps;
+                                                                                               SIGNOFF PASS with
+                                                                                               --record
 ===  ==================================  =======  ========  ==========  ==========  =========  ==============================
 
 2. Causes and fixes
