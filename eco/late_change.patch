@@ -81,7 +81,7 @@
  
  5.5 Fold
  --------
-@@ -438,20 +438,44 @@
+@@ -438,20 +438,43 @@
  8. Late change
  ==============
  
@@ -117,11 +117,10 @@
 +
 +The run former forms the window from R - T to R + T, clamped to 0 and
 +65,535, in the stage before the ring-state read, as the base does with T =
-+T0. The scaled range R >> k is registered beside R as class_scaled, with
-+R's enable, and the shifter works in the ground-test stage, on the range
-+that the ground test selects. k changes only when a sector starts, when the
-+class stage is empty (the testbench asserts it), so class_scaled equals R >>
-+k for every point in that stage. The window
++T0. The scaled range R >> k is registered beside R as class_scaled. It is
++loaded at every edge from the values that R and k take at that edge, so it
++needs no enable and always equals R >> k, and the shifter works in the
++ground-test stage, on the range that the ground test selects. The window
 +stage forms the bounds R + T and R - T from three terms, R, T0 and the
 +scaled range, in 18 bits, and clamps them as the base does, so a threshold
 +over 65,535 opens the window to every range. In the netlist the three terms
@@ -496,20 +495,31 @@
    logic [1:0]         class_points;
    logic [1:0]         class_ground;
    logic               class_unclustered;
-@@ -324,6 +327,7 @@
+@@ -324,6 +327,8 @@
    logic [1:0]         point_ground;
    logic [1:0]         point_obstacle;
    logic [1:0]         point_use;
 +  logic [15:0]        range_select;
++  logic [15:0]        range_next;
    logic signed [19:0] ground_limit;
    logic [95:0]        both_box;
  
-@@ -349,6 +353,22 @@
+@@ -349,6 +354,29 @@
      point_use[1] = point_obstacle[1] && (!point_obstacle[0] || height_close);
    end
  
 +  assign range_select = point_obstacle[0] ? height_point[0][63:48] :
 +                        point_obstacle[1] ? height_point[1][63:48] : 16'd0;
++
++  // The scaled range is loaded at every edge from the value that class_range
++  // takes at that edge, so it needs no enable of its own. It shifts by the k
++  // of the cycle before, which differs from the present k only in the cycle
++  // after a sector starts, when the class stage is always empty (the
++  // testbench asserts it).
++  assign range_next = !stall && height_valid ? range_select : class_range;
++
++  always_ff @(posedge clk)
++    class_scaled <= range_next >> run_scale;
 +
 +  // Assertions wait for the first reset, because the flops power up random.
 +  // Only an assertion's action writes checks_on, so it leaves no logic.
@@ -518,27 +528,23 @@
 +  always_ff @(posedge clk)
 +    assert (rst_n !== 1'b0) else checks_on <= 1'b1;
 +
-+  // The scaled range is loaded with class_range, from the k of the same
-+  // edge. k changes only when a sector starts, and the class stage is then
-+  // empty, so a point in the class stage always has its own sector's k.
 +  a_scale_settled: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
 +    accept_start |-> !height_valid && !class_valid);
 +
    always_ff @(posedge clk) begin
      if (!rst_n)
        class_valid <= 1'b0;
-@@ -361,8 +381,8 @@
+@@ -361,8 +389,7 @@
        class_word        <= height_word;
        class_use         <= point_use;
        class_selected    <= point_obstacle != 2'b00;
 -      class_range       <= point_obstacle[0] ? height_point[0][63:48] :
 -                           point_obstacle[1] ? height_point[1][63:48] : 16'd0;
 +      class_range       <= range_select;
-+      class_scaled      <= range_select >> run_scale;
        class_points      <= 2'(point_use[0]) + 2'(point_use[1]);
        class_ground      <= point_ground;
        class_unclustered <= point_obstacle[0] && point_obstacle[1] && !height_close;
-@@ -425,10 +445,11 @@
+@@ -425,10 +452,11 @@
  
    assign ring_label = state_word[0] ? ring_read_data[55:48] : ring_read_data[23:16];
  
