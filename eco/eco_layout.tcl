@@ -114,8 +114,8 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
-# A new flop on the clock above its siblings' gate leads the gated flop that
-# follows it in its chain, and that scan hop missed hold at FF by 8.1 ps. The
+# A new flop on a free leaf of the tree leads the gated flop that follows it
+# in its chain, and such a scan hop missed hold at FF by up to 10.3 ps. The
 # netlist update takes out a buffer of the patch on such a hop, so hold is
 # repaired here, only where it lies under a small margin.
 set eco_hold_margin 3.0

@@ -42,12 +42,13 @@ $(ECO_LOGIC_DIR)/%.v: $(ECO_LOGIC_DIR)/%.stamp
 	$(call eco_logic_recipe,eco/logic/$*.sv,eco/logic/$*.sdc,$@,$(ECO_FLOW)/logs/logic_$*.log)
 
 $(ECO_FLOW)/netlist.stamp: FORCE | eco-synth $(FINAL_DIR)/$(TOP).odb $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .v,$(ECO_LOGIC)))
-	$(call stamp,$(ECO_FLOW)/synth/$(TOP).v $(FINAL_DIR)/$(TOP).v eco/patch_netlist.py eco/scan_netlist.py \
+	$(call stamp,$(ECO_FLOW)/synth/$(TOP).v $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def eco/patch_netlist.py eco/scan_netlist.py \
 	    $(addprefix $(ECO_LOGIC_DIR)/,$(addsuffix .v,$(ECO_LOGIC))),)
 
 $(ECO_FLOW)/$(TOP)_scan.v: $(ECO_FLOW)/netlist.stamp
 	@mkdir -p $(ECO_FLOW)/reports
-	python3 eco/patch_netlist.py --base $(FINAL_DIR)/$(TOP).v --late $(ECO_FLOW)/synth/$(TOP).v \
+	python3 eco/patch_netlist.py --base $(FINAL_DIR)/$(TOP).v --def $(FINAL_DIR)/$(TOP).def \
+	    --late $(ECO_FLOW)/synth/$(TOP).v \
 	    --logic $(ECO_LOGIC_DIR) --liberty $(ECO_LIBERTY) --out $@ --report $(ECO_FLOW)/registers.rpt \
 	    --chains $(ECO_FLOW)/reports/scan_chains.txt
 

@@ -451,6 +451,27 @@ def sweep(netlist, window):
     return removed
 
 
+def read_locations(path):
+    """Placed origins of the components of a DEF file, by plain name."""
+    locations = {}
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|LOCKED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = component.match(line)
+                if match:
+                    name, x, y = match.groups()
+                    locations[name.replace("\\", "")] = (int(x), int(y))
+    if not locations:
+        sys.exit(f"patch netlist: no placed component in {path}")
+    return locations
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True, help="netlist of the routed base layout")
@@ -459,6 +480,7 @@ def main():
     parser.add_argument("--out", required=False)
     parser.add_argument("--report", required=False)
     parser.add_argument("--chains", required=False, help="chain report to write")
+    parser.add_argument("--def", dest="def_file", required=False, help="routed base layout, for the places of registers")
     parser.add_argument("--liberty", nargs="+", required=False, help="cell libraries, for the functions of gates")
     args = parser.parse_args()
 
@@ -502,10 +524,63 @@ def main():
                 break
         return found
 
-    def add_flop(name, sibling, d_net, qn=None, drive=None, free_clock=False):
+    def gate_enable(net):
+        """The enable of the clock gate above a gated clock net."""
+        while net in netlist.drivers:
+            cell, pins = netlist.instances[netlist.drivers[net][0]][:2]
+            if cell.startswith("ICG"):
+                return pins["ENA"]
+            if not cell.startswith("BUF"):
+                break
+            net = pins["A"]
+        sys.exit(f"patch netlist: no clock gate drives {net}")
+
+    def clock_root(net):
+        while net in netlist.drivers:
+            cell, pins = netlist.instances[netlist.drivers[net][0]][:2]
+            if not (cell.startswith("ICG") or cell.startswith("BUF")):
+                break
+            net = pins["CLK"] if cell.startswith("ICG") else pins["A"]
+        return net
+
+    # Free leaves: tree nets without a gate above them that clock registers
+    free_leaves = defaultdict(list)
+    for register, (cell, pins, *_) in netlist.instances.items():
+        net = pins.get("CLK")
+        if not cell.startswith("SDF") or net is None or net not in netlist.drivers:
+            continue
+        if ungated_clock(net) == net and netlist.instances[netlist.drivers[net][0]][0].startswith("BUF"):
+            free_leaves[net].append(register)
+    leaf_limit = max(len(registers) for registers in free_leaves.values())
+    locations = read_locations(args.def_file) if args.def_file else {}
+
+    def nearest_leaf(sibling):
+        """The free leaf of the sibling's clock whose registers lie nearest, below the largest leaf's load."""
+        if sibling not in locations:
+            sys.exit(f"patch netlist: {sibling} has no place in the base layout")
+        x, y = locations[sibling]
+        root = clock_root(netlist.net(sibling, "CLK"))
+        best = None
+        for net, registers in free_leaves.items():
+            if len(registers) >= leaf_limit or clock_root(net) != root:
+                continue
+            points = [locations[register] for register in registers if register in locations]
+            if not points:
+                continue
+            centre_x = sum(point[0] for point in points) / len(points)
+            centre_y = sum(point[1] for point in points) / len(points)
+            distance = abs(centre_x - x) + abs(centre_y - y)
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        if best is None:
+            sys.exit(f"patch netlist: no free leaf of {root} has room for a register beside {sibling}")
+        free_leaves[best[1]].append(sibling)
+        return best[1]
+
+    def add_flop(name, sibling, d_net, qn=None, drive=None, clock=None):
         """A new scan flop beside its sibling: its clock, scan enable and chain place."""
         cell, pins = netlist.register(sibling)[:2]
-        clock = ungated_clock(pins["CLK"]) if free_clock else pins["CLK"]
+        clock = clock or pins["CLK"]
         if drive:
             cell = re.sub(r"x\d+_", f"x{drive}_", cell)
         qn = qn or netlist.new_net("q")
@@ -517,6 +592,7 @@ def main():
         # Behind the last flop of a chain, the new one goes ahead of it.
         netlist.connect(following, "SI", qn)
         order.insert(order.index(following), name)
+        chain_of[name] = number
         netlist.add(cell, name, {"CLK": clock, "D": d_net, "SE": pins["SE"], "SI": scan_in, "QN": qn})
         flops[name] = qn
         report.append(f"new {name} beside {sibling} clock {clock} chain {number}")
@@ -556,8 +632,8 @@ def main():
                 leaf[netlist.net(name, "QN")] = flops[field(group, bit)]
         return leaf
 
-    def seat(name, sibling, d_net, drive=None, free_clock=False):
-        return add_flop(name, sibling, d_net, flops[name], drive, free_clock)
+    def seat(name, sibling, d_net, drive=None, clock=None):
+        return add_flop(name, sibling, d_net, flops[name], drive, clock=clock)
 
     # Each copy stage loads like its neighbours, so its D logic is the
     # exclusive cone of a base bit of the same stage and kind.
@@ -615,17 +691,26 @@ def main():
         # the next chain flop, all far from the register file's rows, and a
         # flop of the siblings' size left 530 ps of slew on that net. Its
         # next state holds the register itself, and the siblings' clock gate
-        # opens only for writes to their own word, so it takes the clock
-        # net above that gate.
-        seat(name, sibling, scale_d[bit], drive=4, free_clock=True)
+        # opens only for writes to their own word, so it takes the nearest
+        # free leaf. On the net above that gate it led the gated flop after
+        # it in its chain, which took 16 hold buffers.
+        seat(name, sibling, scale_d[bit], drive=4, clock=nearest_leaf(sibling))
 
     # ------------------------------------------------------------------
     # Scaled range beside class_range
     # ------------------------------------------------------------------
 
+    # class_scaled loads at every edge, but class_range sits behind a clock
+    # gate, so its D input carries only the new range. The shifter rebuilds
+    # the next range from that input, class_range's output and the gate's
+    # enable, and each class_scaled flop takes the nearest free leaf of the
+    # clock tree, which the tree balances with the gated registers.
     ports = {}
-    for bit in range(16):
-        ports[f"range_next[{bit}]"] = netlist.net(netlist.registers(re.escape(f"u_run_former.class_range[{bit}]") + r"\$.*")[0], "D")
+    ranges = [netlist.registers(re.escape(f"u_run_former.class_range[{bit}]") + r"\$.*")[0] for bit in range(16)]
+    for bit, register in enumerate(ranges):
+        ports[f"range_new[{bit}]"] = netlist.net(register, "D")
+        ports[f"range_held_n[{bit}]"] = netlist.net(register, "QN")
+        ports[f"range_load[{bit}]"] = gate_enable(netlist.net(register, "CLK"))
     for bit in range(4):
         name = late_name(re.escape(f"u_run_former.run_scale[{bit}]") + r"\$.*")
         ports[f"scale_n[{bit}]"] = netlist.net(name, "QN")
@@ -633,11 +718,15 @@ def main():
     for bit in range(16):
         ports[f"scaled_next[{bit}]"] = scaled_d[bit]
     counts["pcs_eco_shift"] = place_module(netlist, Path(args.logic) / "pcs_eco_shift.v", ports, "shift")
+    # The scaled range takes one run of its chain behind class_range[0], so
+    # that only its last flop leads a gated flop in scan shift. Beside each
+    # class_range bit, every one of them did, and took a hold buffer.
     scaled_qn = []
+    previous = ranges[0]
     for bit in range(16):
         name = late_name(re.escape(f"u_run_former.class_scaled[{bit}]") + r"\$.*")
-        sibling = netlist.registers(re.escape(f"u_run_former.class_range[{bit}]") + r"\$.*")[0]
-        scaled_qn.append(add_flop(name, sibling, scaled_d[bit]))
+        scaled_qn.append(add_flop(name, previous, scaled_d[bit], clock=nearest_leaf(ranges[bit])))
+        previous = name
 
     # ------------------------------------------------------------------
     # Three-term window
