@@ -211,52 +211,70 @@ class_scaled always from the first return   late_scale: ``lbl case late_scale be
 =========
 
 ``make eco-layout`` builds the late netlist as the routed base netlist plus a
-patch (``patch_netlist.py``): new registers beside base neighbours on their
-clock leaves and in their scan chains, copies of their neighbours' load
-logic, the small modules in ``logic/``, each synthesized on its own, and the
-window's carry-save row, written cell by cell. Each base window adder
-becomes the compressor of its bit, with bit i of the scaled range on its
-carry input, and a new chain of SLVT full adders beside it adds the sum and
-carry vectors and drives the base chain's outputs. The routed base takes the
-netlist through the layout tool's netlist update with every base cell
-locked. The new loads that the update ties to buffered inputs are then moved
-behind the port buffers, and slew and capacitance are repaired on the new
-nets alone, with every base cell held. The figures of the committed design
-are given below. The trials are recorded in "Run record: third trial of the
-late ECO" and "Run record: fourth trial of the late ECO".
+patch (``patch_netlist.py``): new registers beside base neighbours in their
+scan chains, copies of their neighbours' load logic, the small modules in
+``logic/``, each synthesized on its own, and the window's carry-save row,
+written cell by cell. Each base window adder becomes the compressor of its
+bit, with bit i of the scaled range on its carry input, and a new chain of
+SLVT full adders beside it adds the sum and carry vectors and drives the base
+chain's outputs. The routed base takes the netlist through the layout tool's
+netlist update with every base cell locked. The new loads that the update
+ties to buffered inputs are then moved behind the port buffers, slew and
+capacitance are repaired on the new nets alone, and hold is repaired under 3
+ps at FF, all with every base cell held.
+
+A new register takes its neighbour's clock leaf where both load under the
+same enable. In release 2.0 synthesis puts class_range and the RUN_SCALE
+words' neighbours behind clock gates, while class_scaled loads at every edge
+and RUN_SCALE under a write enable of its own. Those 20 flops take the
+nearest free leaf of the tree, by the routed DEF, which the tree balances
+with the gated registers. class_range's D input then carries only the new
+range, so the shifter module rebuilds the next range from that input,
+class_range's output and its gate's enable. The 16 class_scaled flops form
+one stretch of their chain behind class_range[0], so only the last of them
+leads a gated flop in scan shift.
+
+The figures of the late layout of release 2.0, made by the scripts of commit
+``6ba854f``, are given below (the flow's own routed reports).
 
 ============================================ ==============================
 Figure                                       Late
 ============================================ ==============================
 New registers                                40
-Cells added, removed                         233, 7
+Cells added, removed                         239, 11
 Base cells moved, resized                    0, 0
-Setup WNS at SS, routed, own extraction      +34.9 ps (fit lane, base path)
-Window stage setup at SS, own extraction     +64.9 ps (state_low)
-Hold WNS at FF, routed, both modes           +7.6 ps
+Hold buffers among the added cells           16
+Setup WNS at SS, routed, own extraction      +22.5 ps
+Run-break margin at SS, from the decision    319.8 ps
+Run-break margin at SS, from the ring state  294.3 ps
+Hold WNS at FF, routed, both modes           +6.3 ps
 Router violations at the end                 0
 ============================================ ==============================
 
-``make eco-signoff`` at commit ``fa88ed1`` gave setup +45.6 ps and hold
-+8.3 ps by the sign-off command, with the cell goal at 233 of 250 and the
-frozen table, proofs, slew, port buffers, DRC, LVS and IR drop passing. The
-mutants stood at 25 of 30 in that run.
+On the first late layout of release 2.0 each class_scaled flop hung on
+class_range's gated leaf with class_range's D input shifted, as in release
+1.1. The sign-off's equiv and rtl checks then found the 16 registers'
+next states different from the late synthesis netlist and the late RTL
+(run record of the layout trials of the gated netlist, section 5).
 
-Since the bench measures the sector open time, the late bench catches 26 of
-30 mutants over all modules and 17 of 20 in control logic (sign-off mutant
-group at commit ``39149d3``). Its survivors over all modules are 1, 10, 17
-and 19. Survivor 1 holds ``compress_b`` at 0 in the merger's
+Release 1.1's late revision added 233 cells and removed 7 (run records of
+the third and fourth trials of the late ECO). Its late bench caught 26 of 30
+mutants over all modules and 17 of 20 in control logic (sign-off mutant
+group at commit ``39149d3``), with survivors 1, 10, 17 and 19 over all
+modules. Survivor 1 holds ``compress_b`` at 0 in the merger's
 ``UNION_COMPRESS`` state. The command proves it equivalent on the frozen
 RTL, whose merger is the same text, but on the late RTL its proof ends at
 the proof's CPU limit without an answer, so it counts as a survivor there.
-The other three are the frozen bench's survivors of the same text (Top-level
-testbench, section 9).
+The survivors of the release 2.0 draw are given in the run record of
+release 2.0.
 
-``make eco-equivalence`` proves the routed late netlist against the late RTL
-with the equivalence tool, as the base's target does for its placed
-netlist. On the release 1.1 netlist it ended undecided after 2,443 s. The
-late netlist is therefore proved equal to the late RTL by the sign-off's
-equiv and rtl checks alone (Tools, section 6).
+``make eco-equivalence`` proves the late synthesis netlist equal to the late
+RTL with the equivalence tool, and the sign-off's equiv check proves the
+routed late netlist equal to that synthesis netlist, so the chain from the
+routed netlist to the late RTL is decided. The sign-off's rtl check also
+compares the routed late netlist with the late RTL directly. On release 1.1
+the target ran on the routed netlist and ended undecided after 2,443 s
+(Tools, section 6).
 
 8. Own layout checks
 ====================

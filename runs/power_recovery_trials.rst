@@ -161,7 +161,69 @@ scan enable leaf of its own, beside it, under a trunk for each half of the
 die, and sizes the core for 6 % of growth in place of 4 %, which puts the
 placed layout near 55.3 % and the routed one near 56.7 %.
 
-5. Not checked
+5. Sign-off of T9
+=================
+
+``signoff run signoff/pcs.toml --record`` passed on the base layout of T9
+(SIGNOFF PASS, 28 checks), and every own check of the base passed. Its
+record gave power_mw=58.719, 87,161 synthesized cells, a die of 58,250 um2,
+setup of +48.9 ps at SS and hold of +9.7 ps at FF in both modes. The power
+report splits as follows.
+
+============================  ===========  ===========
+Function                      Release 1.1  T9
+============================  ===========  ===========
+Macros, assumed power (mW)    35.0         35.0
+Macros, Liberty power (mW)    30.8         10.8
+Registers (mW)                13.6         5.4
+Clock buffers and gates (mW)  5.9          4.8
+Combinational logic (mW)      3.0          2.7
+Total (mW)                    88.2         58.7
+============================  ===========  ===========
+
+The first sign-off of the late revision on T9 failed its equiv and rtl
+checks on the 16 registers of the scaled range:
+
+.. code-block:: none
+
+   FAIL  equiv   5 of 6 items passed, 2130 s
+           fail registers: 16 of 17768 registers' next states differ from the synthesised netlist: u_run_former.class_scaled[0], ...
+   FAIL  rtl     5 of 6 items passed, 2270 s
+           fail registers: 16 of 17829 registers' next states differ from the RTL: u_run_former.class_scaled[0], ...
+
+The late RTL loads class_scaled at every edge, from class_range's next
+value, and the late layout hung each class_scaled flop on the clock of its
+class_range neighbour with class_range's D net shifted. In release 1.1 that
+clock was free and the D net carried the enable's multiplexer, so both were
+the same function. On the gated base the D net carries only the new range,
+and the flop loaded only when class_range's gate opened, so a change of k
+with the class stage held gave a different next state. No port sees the
+difference, because the class stage is empty whenever k changes (an
+assertion of the late RTL), but the netlist was not equal to its RTL.
+
+Two fixes were tried. Loading class_scaled under class_range's enable in the
+late RTL matched the layout, and equiv passed, but the late synthesis then
+mapped the fit lanes' adders differently and came out at 88,404 cells
+against the goal of 88,000 (87,071 with the RTL unchanged):
+
+.. code-block:: none
+
+   FAIL  goals   7 of 8 items passed, 0 s
+           fail synth_cells: 88404 (at most 88000)
+
+That change was taken back, and the late layout now builds the RTL as it
+stands. The shifter module rebuilds the next range from class_range's D
+input, its output and its gate's enable, and each class_scaled flop takes
+the nearest free leaf of the tree. Placed beside their class_range bits in
+the chains, the 16 flops each led a gated flop in scan shift and took 29 hold
+buffers, for 252 added cells. In one stretch of the chain behind
+class_range[0], and with the RUN_SCALE flops also on free leaves, the late
+layout added 239 cells (16 hold buffers), with routed setup of +22.5 ps at SS
+and hold of +6.3 ps at FF, and equiv passed (6 of 6, ``--only equiv``). The
+whole late sign-off with ``--record`` followed and is given in the run
+record of release 2.0.
+
+6. Not checked
 ==============
 
 T1 to T8 are trials, and the whole sign-off ran on none of them. The late
@@ -172,10 +234,16 @@ that the patch put on that hop was taken out again by the layout tool's
 netlist update, and on T8 the hop missed by 8.1 ps. The late layout stage
 now repairs hold under 3 ps at FF with every base cell held, which added 47
 hold buffers and took the late revision to 243 cells and +5.4 ps of hold at
-FF on T8.
+FF on T8. The sign-off's equiv and rtl checks did not run on the late
+layouts of T5 and T8, which hung class_scaled on a gated leaf as T9's first
+late layout did (section 5).
 
 The run-break margin check failed as it should on the placed T1 layout with
 its bound raised to 300 ps (``run-break margin under 300.0 ps:
 ring_state_read has 258.0 ps``). Its part for gate enables found no path
 from the break decision to a gate enable on any trial, so that part has
 not been seen to fail.
+
+The late layout's free leaves were chosen by distance to the registers of
+each leaf, and their clock arrival against the gated leaves was judged only
+by the hold repair and the routed reports.
