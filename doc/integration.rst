@@ -190,20 +190,19 @@ places the M7 to M8 vias where they cross the block's straps. On this outline
 that gives 8 feed points on every strap, 208 for VDD and 216 for VSS, and the
 block's IR-drop check takes its sources at these points.
 
-In the build of release 2.0 before its release run, the sign-off run on the
-base layout measured the power at TT on the sustained workload and the static
-drop given below, against the 3 % that the block may use. The macros' figure
-is their Liberty power of 10.8 mW plus the 35.0 mW assumed for them
-(section 8).
+The sign-off runs of both revisions of release 2.0 with ``--record`` measured
+the power at TT on the sustained workload and the static drop given below,
+against the 3 % that the block may use. The macros' figure is their Liberty
+power of 10.8 mW plus the 35.0 mW assumed for them (section 8).
 
 ======== ============ ============= ============ ============
 Revision Power (mW)   Macros (mW)   Drop, VDD    Drop, VSS
 ======== ============ ============= ============ ============
 Base     58.7         45.8          0.75 %       0.61 %
-Late     --           --            --           --
+Late     58.8         45.8          0.75 %       0.61 %
 ======== ============ ============= ============ ============
 
-The late revision has not been measured yet. Its sign-off run follows.
+The late revision's drops peak at the ring-state file, near (245.2, 108.2) um.
 
 5. Clocks and resets
 ====================

@@ -61,4 +61,10 @@ Gated netlist, T5      routed, late      26.6      0         6.0        --      
 Gated netlist, T8      routed, late      28.2      0         8.5, 5.4   1         0      55,579 core; late
                        layout, partial                                                   243 cells added
                        sign-off
+Gated netlist, T9      routed, late      27.7,     0         6.3, 6.3   9         0      56,063 core; late
+                       layout, own       22.5                                            239 cells added
+                       timing
+Release 2.0 records,   both revisions,   48.9,     0         9.7, 7.1   9         0      58,250 die; both
+T9                     sign-off with                                                     SIGNOFF PASS
+                       --record
 =====================  ================  ========  ========  =========  ========  =====  ======================
