@@ -105,9 +105,8 @@ eco-equivalence: eco-synth
 # The late layout in the window of the base's room check, around the run former
 $(ECO_FLOW)/eco_layout.png: $(ECO_FINAL)/$(TOP).odb flow/layout_picture.tcl
 	$(MAKE) check-final
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_OUT=$(ECO_FLOW)/eco_layout_full.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	PICTURE_AREA="$$(awk '$$1 == "eco_room_window_um" {print $$2, $$3, $$4, $$5}' $(FLOW_LOGS)/check_final.log)" \
 	    openroad -no_init -exit flow/layout_picture.tcl > $(ECO_FLOW)/logs/eco_picture.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/eco_picture.log; exit 1; }
-	python3 flow/layout_picture.py $(ECO_FLOW)/eco_layout_full.png $@ $(PICTURE_WIDTH)
 
 eco-picture: $(ECO_FLOW)/eco_layout.png

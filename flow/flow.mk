@@ -89,7 +89,7 @@ $(FLOW_DIR)/gds.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
 	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/stream_gds.py,$(PLATFORM_DIR))
 
 $(FLOW_DIR)/picture.stamp: FORCE | $(FINAL_DIR)/$(TOP).odb
-	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/layout_picture.tcl flow/layout_picture.py,$(PLATFORM_DIR) $(PICTURE_WIDTH))
+	$(call stamp,$(FINAL_DIR)/$(TOP).def flow/layout_picture.tcl,$(PLATFORM_DIR) $(PICTURE_WIDTH))
 
 # ============================================================================
 # Stages
@@ -161,19 +161,17 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.stamp
 	@grep '^stream:' $(FLOW_LOGS)/12_gds.log
 	@grep -q '^stream: wrote' $(FLOW_LOGS)/12_gds.log || { echo "gds: no GDS written"; exit 1; }
 
-# OpenROAD draws the final DEF, and Pillow scales the picture down.
+# OpenROAD draws the final DEF at the width of the records' pictures.
 $(FLOW_DIR)/$(TOP).png: $(FLOW_DIR)/picture.stamp
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/$(TOP)_full.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/picture.log; exit 1; }
-	python3 flow/layout_picture.py $(FLOW_DIR)/$(TOP)_full.png $@ $(PICTURE_WIDTH)
 
 # The late change's window, as the routed floorplan check measured it
 $(FLOW_DIR)/eco_room.png: $(FINAL_DIR)/$(TOP).odb flow/layout_picture.tcl
 	$(MAKE) check-final
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/eco_room_full.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	PICTURE_AREA="$$(awk '$$1 == "eco_room_window_um" {print $$2, $$3, $$4, $$5}' $(FLOW_LOGS)/check_final.log)" \
 	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_LOGS)/eco_room_picture.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco_room_picture.log; exit 1; }
-	python3 flow/layout_picture.py $(FLOW_DIR)/eco_room_full.png $@ $(PICTURE_WIDTH)
 
 eco-room-picture: $(FLOW_DIR)/eco_room.png
 
