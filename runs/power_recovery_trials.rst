@@ -223,6 +223,12 @@ and hold of +6.3 ps at FF, and equiv passed (6 of 6, ``--only equiv``). The
 whole late sign-off with ``--record`` followed and is given in the run
 record of release 2.0.
 
+The routed base of T9 is shown below (``make picture``, which OpenROAD draws
+from the final DEF).
+
+.. image:: pictures/t9_routed.png
+   :width: 600
+
 6. Not checked
 ==============
 
