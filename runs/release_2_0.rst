@@ -37,13 +37,21 @@ outputs) and the views check. The run-break margin on the routed base is
 294.8 ps from the ring-state read and 319.9 ps from the break decision, and
 the merger loop keeps 211.8 ps of setup slack.
 
-The late revision's part of the run had not ended when this record was
-written. Its record run on the same layout (``signoff run
-signoff/pcs_eco.toml --record`` at commit ``6ba854f``) gave ``SIGNOFF PASS
-pcs_eco: 29 passed``, and its own checks passed there: late layout check (0
-misses), scan shift 16 of 16, reset check 0 unknown, views, and the
-equivalence tool's proof of the late synthesis netlist against the late
-RTL.
+The late revision gave the verdict below, and the run ended with ``own
+checks and sign-off of both revisions: exit 0`` about 125 minutes after it
+started.
+
+.. code-block:: none
+
+   SIGNOFF PASS pcs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The late revision's own checks passed in the same run: the late layout check
+against the base (0 misses), the scan shift simulation (16 of 16 chains),
+the four-state reset check (0 unknown control outputs), the views check and
+the equivalence tool's proof of the late synthesis netlist against the late
+RTL. The record check passed in both revisions, so the late column below,
+taken from the late record run on the same layout, lies within 2 % of the
+release run's figures.
 
 3. Figures
 ==========
@@ -117,8 +125,7 @@ control logic, with the same notes.
 6. Open
 =======
 
-The late revision's verdict of the release run is not in this record. The
-flow's clock trees reach 298.4 ps of insertion at SS against the flow's own
+The flow's clock trees reach 298.4 ps of insertion at SS against the flow's own
 target of 300 ps. The late revision adds 239 of the 250 cells allowed, 16
 of them hold buffers on scan hops from its flops on free clock leaves into
 gated flops. The part of the run-break check that measures to clock gate
