@@ -38,7 +38,7 @@ outputs) and the views check. The run-break margin on the routed base is
 the merger loop keeps 211.8 ps of setup slack.
 
 The late revision gave the verdict below, and the run ended with ``own
-checks and sign-off of both revisions: exit 0`` about 125 minutes after it
+checks and sign-off of both revisions: exit 0`` 111 minutes after it
 started.
 
 .. code-block:: none
