@@ -13,8 +13,9 @@ Tortosa-PCS design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later from the same material.
 Its power section (Tortosa-PCS plan, section 11) was reviewed before any RTL
-or layout change of release 2.0, by one reader who had only the
-requirements and the changed plan.
+or layout change of release 2.0, and its section on spare cells and the
+metal-only revision (section 12) before any layout change of release 2.1,
+each by one reader who had only the requirements and the changed plan.
 Each finding below was shown with a concrete failing case. The fix is now part
 of the specification (the Tortosa-PCS plan and interface documents), and every
 finding names the bench run or layout run that covers it. Bench runs are the
@@ -170,4 +171,77 @@ C3   A commit written during the core reset is    low      None needed. While th
      taken after the first sector has opened               command ends with ERROR and is not carried out   in the first cycle
                                                            later, and software commits again after the      after the reset)
                                                            reset (interface, section 4.2)
+==== ============================================ ======== ================================================ ====================
+
+6. Review of the spare cells and the metal-only revision
+========================================================
+
+The findings on section 12 of the plan are listed below. E1 to E5 come from
+an earlier reading of the same plan, and F1 to F11 from the review of the
+section before the layout changes. Runs named pcs_metal are the metal-only
+revision's sign-off and its own checks.
+
+==== ============================================ ======== ================================================ ====================
+ID   Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ====================
+E1   A spare flop with an asynchronous reset      high     Spare flops are SDFHx1 and SDFHx4, which have no pcs_metal equiv and
+     takes another next state under hresetn than           asynchronous pin, and every reset of a new       rtl, four-state
+     the late netlist, whose flops reset                   register is part of its D logic from spare       reset check
+     synchronously (RUN_SCALE to 15)                       gates, as in the late netlist
+E2   A window chain on RVT spares up to 20 um     high     A reserve of 36 SLVT full adders (16 a bound and pcs_metal setup at
+     away is about 100 ps slower in carry and 60           four to spare) with the window's NAND2, AND2 and SS and run-break
+     to 80 ps in wire at SS than the all-layer             inverters sits beside class_range and            margin check, on
+     revision's SLVT chain                                 decide_match. The window's cells map onto it     every base trial
+                                                           alone, and the revision is mapped and routed on
+                                                           every base trial
+E3   A frozen table without clock_tree lets a     medium   keep holds clock_tree, the used spare flops are  pcs_metal frozen
+     spare buffer on a clock net pass                      the only exceptions, and no buffer is put on a   check
+                                                           clock net
+E4   The metal netlist keeps spare names, the     medium   The mapping writes a register map. The crossing  pcs_metal equiv and
+     late netlist names its 40 new registers from          entries of pcs_metal name the held bits' spares  crossings
+     the RTL, so equivalence and every constraint          from it, and the constraints bound the crossing
+     that names a register miss them                       by clock, so they name no register
+E5   Registers along the 84 um macro channels are low      The channels take no spares, a mouth cluster     spare report (reach
+     60 to 80 um from any spare                            sits at each channel's north end, and a fix on a of every register)
+                                                           read path inside a channel is not covered
+F1   A free leaf may also clock a gate or a macro medium   A free leaf is a last-level net of a tree buffer pcs_metal setup at
+     branch, whose net runs 30 to 80 ps early, so          with no gate above it and only flops as sinks,   SS, hold at FF, both
+     a new register on it loses setup and its              below the largest leaf's load                    modes
+     scan hop fails hold at FF
+F2   A leaf that gains a spare flop loses its     high     Not fixed. The router keeps no wires of a net    pcs_metal clock and
+     wires and is routed again whole, which moves          whose pins change, so each changed leaf is       routed timing;
+     the latency of its other sinks                        routed again whole. The clock_tree check         listed as open
+                                                           compares cells, places and sinks, and the
+                                                           latency change is measured by the revision's
+                                                           routed timing at both corners
+F3   The frozen table has no entry for the power  medium   The late layout check compares every special     pcs_metal late
+     grid, which lies on the metal masks that the          wire of the grid, the macros and the pins with   layout check, layer
+     revision remakes                                      the base's, and the layer report names the       report
+                                                           layers that differ
+F4   Mapping the all-layer layout's netlist takes medium   The mapping reads the patched netlist ahead of   spare report of
+     its 16 hold buffers onto spare delay cells            the all-layer layout's repair, so none of its    pcs_metal
+     before the revision's own repair                      hold or slew buffers is mapped
+F5   21 um is a straight-line half-diagonal       low      The spare report gives the measured distance     spare report (reach
+     before the cluster moves, and grid points             from every register to its nearest cluster       of every register)
+     lost to the band macros leave registers 30
+     um or more from a cluster
+F6   Hold is repaired at FF only, with no         low      The repair takes every endpoint under 3 ps at    pcs_metal hold at SS
+     distance limit, while sign-off also checks            either corner and in both modes, and a spare     and FF, electrical
+     hold at SS, capacitance and fanout                    over 30 um away stops the stage. Slew and
+                                                           capacitance misses are reported before routing
+F7   The reserve has no margin, and swaps between low      The reserve holds four adders to spare, and      pcs_metal spare
+     spares of one kind may move a window adder            swaps and moves keep window cells on the reserve report
+     onto an RVT adder                                     and every other cell off it
+F8   The base sign-off's treatment of about 200   low      Spare flops have clock, D, SI and SE tied low.   base sign-off, scan
+     spare flops with a tied clock and an unknown          They are no sink of any clock, are timed by no   shift, four- state
+     QN is not stated                                      path, are in no chain, and drive nothing         reset check
+F9   A constant of the patch joins a tie cell     low      A tie cell drives at most 24 spare inputs, which electrical
+     that already drives 32 inputs                         pcs_metal leaves room for the constants of the
+                                                           patch
+F10  A new flop's hop has no delay cell, and the  low      The new flop takes the hop's SI net with its     scan shift of the 16
+     chain report is not written again                     delay cells, and the mapping writes the chain    chains on the metal
+                                                           report of the metal netlist                      netlist
+F11  The revision takes release 2.0's goals while low      The die goal is below 60,100 um2, which the      pcs_metal die_area
+     the outline grows with the spares                     outline with spares meets. The floorplan counts  goal, floorplan
+                                                           the spares' area from their mix                  check
 ==== ============================================ ======== ================================================ ====================

@@ -826,3 +826,187 @@ multiplexer, or behind an existing gate only where that gate's enable is
 exactly its own load condition, because a gate that opens for another
 register's load would never clock it. Its limits stay: at most 250 cells added, moved or resized,
 frozen macros, pins, grid and clock trees, and equivalence to the late RTL.
+
+12. Spare cells and the metal-only revision
+============================================
+
+The base carries spare cells from release 2.1 on, so that the late change can
+also be made as a metal-only revision (pcs_metal) on the base's silicon, with
+only metal and via masks new. The all-layer late revision (section 8) stays
+as it is. Both late revisions implement the same late RTL.
+
+12.1 Spare mix
+--------------
+
+The mix follows the cells that the all-layer late layout of release 2.0
+added (239 cells: 40 scan flops, 32 SLVT full adders, 16 hold buffers and the
+gates of the cloned configuration cones, the RUN_SCALE decoder and the
+shifter). Each spare is a cell of the kit in the master that the patch used,
+so that a patch cell maps onto a spare of the same master where one is free,
+and onto a spare of the same function with another drive or flavour where
+none is. The spares are grouped in clusters of the kinds below.
+
+==================  ===========================================  ==========================
+Cluster             Placed beside                                Mix
+==================  ===========================================  ==========================
+window              the window's full adders, between            36 SLVT full adders (16 a
+                    class_range and decide_match                 bound and 4 to spare), 4
+                                                                 NAND2, 2 AND2, 8
+                                                                 inverters, all SLVT
+run_former          class_range and the run-break registers      twice the patch's cells
+                                                                 there (shifter, RUN_SCALE
+                                                                 and class_scaled flops)
+sequencer           the bank copies (u_sector_seq.bank_cfg)      twice the patch's cells
+                                                                 there
+configuration       the register file and the crossing's         twice the patch's cells
+                    commit and shadow words                      there
+grid                points of a 30 um grid over the logic band   the general mix below
+mouth               the north end of each macro channel          a reduced general mix
+==================  ===========================================  ==========================
+
+The general mix of a grid cluster is three scan flops, one full adder, two
+each of NAND2, NOR2, inverters and BUFx2, one each of AOI21, OAI21, AO21,
+AO22, AO221, XOR2 and AND2, and one delay cell (HB1xp67), all RVT. A mouth
+cluster has one scan flop, one each of NAND2, NOR2 and AO22, two inverters,
+two BUFx2 and two delay cells. Every cluster near the change also holds
+eight delay cells for hold repair.
+
+The base resets synchronously (section 7), so every reset of a new register
+is part of its D logic, and no spare has an asynchronous pin. The spare flops
+are SDFHx1 and SDFHx4, the base's own scan flop, whose built-in multiplexer
+is the scan multiplexer of a used spare, so that no spare gate is needed for
+it. A plain DFFHQN with a multiplexer built from two spare gates would add a
+gate delay to D and take three spares for one register.
+
+12.2 Count, placement and ties
+------------------------------
+
+The window reserve holds the whole window chain of the late change with
+four adders to spare, because a chain mapped onto RVT spares up to 20 um
+away would be about 100 ps slower in carry and 60 to 80 ps slower in wire at
+SS. Its 50 SLVT cells count against the 25 % SLVT limit with every other
+cell. Each cluster near the
+change is sized at twice the patch's cells there, by master, so that the
+mapping has a choice of place. The grid puts every register of the logic
+band within about 20 um of a cluster (half the diagonal of a 30 um square
+is 21 um). The macro channels take no spares, because they are the
+routability risk, and each channel gets a mouth cluster at its north end.
+A later fix on a read path inside a channel is not covered by the spares.
+
+The spares are inserted by their own layout stage after global placement
+and before scan stitching, so that the detailed placement legalizes them
+with the logic and the tree builder never sees them. Each near cluster is
+spread over the places of the registers that the query names, and each grid
+or mouth cluster is put at the point of least cell density within 6 um of
+its grid point, from a 3 um density map of the placed logic. A grid point
+that lies over a macro or its halo, or farther than 15 um from any logic,
+takes no cluster.
+
+Every spare input is tied low through a TIELO cell of its own cluster, at
+most 24 inputs a tie cell, so that a tie keeps room for the constants of a
+change, and every output is open. Each cluster also has
+one TIEHI cell, whose open output is a constant one for the mapping. The
+spare gates and tie cells are dont_touch. The spare flops are not, because a
+dont_touch flop stops the tree builder. Their clock, D, SI and SE pins are
+tied low, so they are no sink of any clock, are timed by no path, are in no
+scan chain and drive nothing. The base's own layout stages never take the
+spares' SLVT flavour for repair or the tree.
+
+Every spare is named ``spare_<cluster>_<index>``, so that the frozen tables,
+the floorplan check, the scan stitcher and the own reports can find them by
+the prefix.
+
+12.3 Outline
+------------
+
+The outline is derived by the rules of section 9.1 with the spares' area
+counted with the netlist's, at 56 % and exactly 3:2. The die must stay below
+60,100 um2.
+
+12.4 Metal-only revision
+------------------------
+
+The metal-only revision starts from the routed and filled base database. Its
+netlist is the all-layer revision's patched netlist (section 8), as the
+patch writes it ahead of the all-layer layout's own repair, mapped onto
+spares:
+
+1. Each added cell of the patch takes a free spare of the same master, or of
+   the same function with another drive or flavour, nearest to the cells that
+   it connects to. The window's cells are mapped first and onto the window
+   reserve only, then the registers, then the gates in order of how many of
+   their pins reach cells already placed. Passes of pairwise swaps between
+   spares of one kind then shorten the total half-perimeter wire length.
+2. A constant of the patch joins the output net of the nearest TIELO or
+   TIEHI cell of a cluster.
+3. A base cell that the patch removes stays in place. Its output is cut from
+   any net that the patch drives otherwise, and its inputs stay on their
+   nets, so that it is a dead load.
+4. A new register keeps the clock net that the patch gives it where that net
+   is behind a gate whose enable is its own load condition. On an ungated
+   leaf it takes the free leaf of its clock whose sinks lie nearest to the
+   spare. A free leaf is a last-level net of a tree buffer with no gate above
+   it and only flops as sinks, below the largest such leaf's load, so that no
+   new register hangs from a net that also clocks a gate or a macro branch.
+   No buffer is put on a clock net.
+5. A new register keeps the scan hop that the patch gives it. Its SI takes
+   the hop's net, with any delay cells on it, and the next flop's SI takes its
+   QN, so that each run of new registers costs one rewired hop. SE joins the
+   scan enable net of the flop beside it. The mapping writes the chain report
+   of the metal netlist for the scan shift check.
+6. The mapping writes a register map from each late register name to its
+   spare instance, with the spare's master and place. The sign-off's crossing
+   entries of the revision name the spares of the crossing's held words
+   (commit_data and cfg_shadow) from the map, and the constraints need no
+   change, because they bound the crossing by clock (pcs_common.sdc).
+
+The layout stage then applies only connection changes to the routed base:
+tie-offs are taken off the used spares' inputs, base nets are cut and
+rejoined, every net whose pins changed loses its wires, and those nets are
+routed again by incremental global routing and detailed routing. A clock
+leaf that gains a sink is routed again whole, because the router keeps no
+wires of a net whose pins change, so the latency of its other sinks can move
+by a few ps, and the routed timing measures it. Hold under 3 ps at either
+corner and in either mode is repaired only with free spare delay cells and
+buffers, each put ahead of the failing pin from the nearest cluster, and a
+spare more than 30 um away stops the stage. Slew and capacitance misses are
+reported before routing. No cell is added, removed, moved or resized, fill
+included. The power grid lies on the metal masks that the revision remakes,
+so the late layout check compares every special wire of the grid, every
+macro and every pin with the base's.
+
+The revision has its own sign-off configuration with the same limits. Its
+frozen table keeps base_layers, clock_tree, pins, pin_order, outline and
+ports against the base's final layout, with the used spare flops as the only
+exceptions, because they are new sinks of the tree, and its goal is 0 for
+cells added, removed, moved and resized together. It has the goals of
+release 2.0 (power_mw at most 75.0, at most 88,000 synthesized cells, a die
+below 60,100 um2). Its own checks are those of the all-layer revision (late layout
+check, scan shift of the 16 chains, four-state reset check, views,
+equivalence to the late synthesis netlist and the late RTL, run-break reserve
+of at least 100 ps at SS), and a report of the spares used and left by kind,
+the nets routed again and the metal and via layers whose shapes differ from
+the base's GDS, which are the masks that a respin needs.
+
+12.5 Order of work
+------------------
+
+Spares cannot move once the base masks are made, so on every trial of the
+base the metal-only revision is mapped and routed before the base is judged.
+A base whose spares cannot carry the change (a kind used up, setup at SS or
+the run-break reserve missed, hold unrepaired) gets a changed mix, reserve or
+placement and is not released. The expected figures are given below.
+
+==========================================  ===============  =====================
+Figure                                      Release 2.0      Release 2.1
+==========================================  ===============  =====================
+Spares                                      none             about 1,400, 1.3 % of
+                                                             the cell area
+Die, um2                                    58,250           about 58,650
+All-layer revision: cells added, moved or   239              at most 250
+resized
+Metal-only revision: cells added, removed,  --               0
+moved or resized
+Metal-only revision: run-break reserve at   --               at least 100 ps
+SS
+==========================================  ===============  =====================
