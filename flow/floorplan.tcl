@@ -51,6 +51,40 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare cells join the layout after global placement, so their area is
+# counted here: the clusters beside the change, one grid cluster for each
+# grid point over the logic band, and one mouth cluster for each channel, each
+# group with its tie cells.
+proc master_area {name} {
+    set master [$::db findMaster $name]
+    if {$master eq "NULL"} { error "floorplan: no master $name" }
+    expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+proc mix_area {mix} {
+    set area 0.0
+    set cells 0
+    foreach {master count} $mix {
+        set area [expr {$area + $count * [master_area $master]}]
+        incr cells $count
+    }
+    set groups [expr {int(ceil(double($cells) / $::spare_group_cells))}]
+    set inputs_per_group [expr {4 * $::spare_group_cells}]
+    set ties [expr {$groups * (1 + int(ceil(double($inputs_per_group) / $::spare_tie_inputs)))}]
+    list $area $cells $ties
+}
+set near_area 0.0
+set near_cells 0
+set near_ties 0
+foreach {cluster pattern mix} $spare_near_clusters {
+    lassign [mix_area $mix] area cells ties
+    set near_area [expr {$near_area + $area}]
+    incr near_cells $cells
+    incr near_ties $ties
+}
+lassign [mix_area $spare_grid_mix] grid_area grid_cells grid_ties
+lassign [mix_area $spare_mouth_mix] mouth_area mouth_cells mouth_ties
+set tie_area [master_area $spare_tie_low]
+
 set site_width 0.054
 set row_height 0.27
 set tap_master_cell [$db findMaster $tap_master]
@@ -70,8 +104,9 @@ set channels [llength [lsearch -all $macro_row channel]]
 # the die height h solves (1.5 h - 2 m) (h - 2 m) = core area. The taps
 # follow the outline, so the size is found twice.
 set tap_count 0
+set spare_area 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
-    set total [expr {$cell_area * (1 + $placement_growth) + $macro_area + $tap_count * $tap_area}]
+    set total [expr {$cell_area * (1 + $placement_growth) + $macro_area + $tap_count * $tap_area + $spare_area}]
     set core_area [expr {$total / $target_utilization}]
     set die_height [expr {(($die_aspect + 1) * $core_margin + sqrt(pow(($die_aspect - 1) * $core_margin, 2) + $die_aspect * $core_area)) / $die_aspect}]
     set die_width  [expr {$die_height * $die_aspect}]
@@ -80,7 +115,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set rows [expr {$core_height / $row_height}]
     set macro_rows [expr {$row_macro_height / $row_height}]
     set tap_count [expr {$rows * ceil($core_width / (2.0 * $tap_distance)) + 2 * ($rows - $macro_rows + $channels * $macro_rows)}]
+    set grid_points [expr {floor($core_width / $spare_grid_pitch + 0.5) * floor(($core_height - $row_macro_height) / $spare_grid_pitch + 0.5)}]
+    set spare_area [expr {$near_area + $grid_points * $grid_area + $channels * $mouth_area + \
+        ($near_ties + $grid_points * $grid_ties + $channels * $mouth_ties) * $tie_area}]
 }
+puts [format "spares: %d beside the change, about %d grid and %d mouth clusters, %.1f um2 with ties" \
+    $near_cells [expr {int($grid_points)}] $channels $spare_area]
 
 # The die goes to the database grid. The core starts core_margin from the
 # south-west corner on the row and site grid, and what is left of a row or a

@@ -13,19 +13,22 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS  := 6
 PICTURE_WIDTH := 800
 FLOW_VTS      := R L
+SPARE_VTS     := SL
 MACROS        := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 FLOW_SDC      := constraints/pcs_func.sdc
 SHIFT_SDC     := constraints/pcs_shift.sdc
 SDC_FILES     := $(wildcard constraints/*.sdc) constraints/pcs_scan_chains.tcl
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-FLOW_LIBS := $(foreach vt,$(FLOW_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+# Synthesis maps to FLOW_VTS alone. The layout and the equivalence checker
+# also read the spares' flavours.
+FLOW_LIBS := $(foreach vt,$(FLOW_VTS) $(SPARE_VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
     SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz))
 
 include tools/tools.mk
 
-export PLATFORM_DIR FLOW_VTS FLOW_REPORTS
+export PLATFORM_DIR FLOW_VTS SPARE_VTS FLOW_REPORTS
 
 # ============================================================================
 # Content stamps
@@ -44,10 +47,10 @@ endef
 
 FLOW_COMMON   := flow/settings.tcl flow/read_libraries.tcl
 ROUTE_COMMON  := flow/settings.tcl flow/read_corners.tcl flow/read_modes.tcl flow/netlist_trace.tcl flow/macro_branch.tcl
-FLOW_SETTINGS := $(FLOW_VTS) $(FLOW_SDC) $(PLATFORM_DIR)
+FLOW_SETTINGS := $(FLOW_VTS) $(SPARE_VTS) $(FLOW_SDC) $(PLATFORM_DIR)
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(RTL_FILES) $(FLOW_SETTINGS) $(SYNTH_EFFORT) $(MACROS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(RTL_FILES) $(FLOW_VTS) $(FLOW_SDC) $(PLATFORM_DIR) $(SYNTH_EFFORT) $(MACROS))
 
 $(FLOW_DIR)/floorplan.stamp: FORCE | $(SYNTH_DIR)/$(TOP).v
 	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/floorplan.tcl flow/pin_order.cfg $(FLOW_COMMON),$(FLOW_SETTINGS))
@@ -61,8 +64,11 @@ $(FLOW_DIR)/scan_swap.stamp: FORCE | $(FLOW_DIR)/2_power_grid.odb
 $(FLOW_DIR)/global_place.stamp: FORCE | $(FLOW_DIR)/3_scan_swap.odb
 	$(call stamp,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FILES) flow/global_place.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 
-$(FLOW_DIR)/scan_stitch.stamp: FORCE | $(FLOW_DIR)/4_global_place.odb
-	$(call stamp,$(FLOW_DIR)/4_global_place.odb $(SDC_FILES) flow/scan_stitch.tcl flow/netlist_trace.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+$(FLOW_DIR)/spare_cells.stamp: FORCE | $(FLOW_DIR)/4_global_place.odb
+	$(call stamp,$(FLOW_DIR)/4_global_place.odb flow/spare_cells.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_DIR)/scan_stitch.stamp: FORCE | $(FLOW_DIR)/4_1_spare_cells.odb
+	$(call stamp,$(FLOW_DIR)/4_1_spare_cells.odb $(SDC_FILES) flow/scan_stitch.tcl flow/netlist_trace.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(FLOW_DIR)/detail_place.stamp: FORCE | $(FLOW_DIR)/5_scan_stitch.odb
 	$(call stamp,$(FLOW_DIR)/5_scan_stitch.odb $(SDC_FILES) flow/detail_place.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
@@ -116,8 +122,16 @@ $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.stamp
 	    $(call layout_stage,flow/global_place.tcl,4_global_place)
 	mv $@.new $@
 
+# Spares join the placed logic before scan and the clock tree, so that
+# neither sees them.
+$(FLOW_DIR)/4_1_spare_cells.odb: $(FLOW_DIR)/spare_cells.stamp
+	FLOW_IN=$(FLOW_DIR)/4_global_place.odb FLOW_OUT=$@.new \
+	    $(call layout_stage,flow/spare_cells.tcl,4_1_spare_cells)
+	mv $@.new $@
+	@grep -E '^spare' $(FLOW_LOGS)/4_1_spare_cells.log
+
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/scan_stitch.stamp
-	FLOW_IN=$(FLOW_DIR)/4_global_place.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@ \
+	FLOW_IN=$(FLOW_DIR)/4_1_spare_cells.odb FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@ \
 	    FLOW_OUT_CHAINS=$(FLOW_REPORTS)/scan_chains.txt \
 	    $(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
 
@@ -154,9 +168,10 @@ $(FINAL_DIR)/$(TOP).odb: $(FLOW_DIR)/finish.stamp
 	    $(call layout_stage,flow/finish.tcl,11_finish)
 	mv $@.new $@
 
-# KLayout merges the final DEF with the kit's cell layouts.
+# KLayout merges the final DEF with the kit's cell layouts, the spares'
+# flavours included.
 $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.stamp
-	klayout -zz -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	FLOW_VTS="$(FLOW_VTS) $(SPARE_VTS)" klayout -zz -rd def_file=$(FINAL_DIR)/$(TOP).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 	    -r flow/stream_gds.py > $(FLOW_LOGS)/12_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/12_gds.log; exit 1; }
 	@grep '^stream:' $(FLOW_LOGS)/12_gds.log
 	@grep -q '^stream: wrote' $(FLOW_LOGS)/12_gds.log || { echo "gds: no GDS written"; exit 1; }
@@ -235,6 +250,12 @@ check-final: $(FINAL_DIR)/$(TOP).odb
 	FLOW_IN=$< $(call layout_stage,flow/check_floorplan.tcl,check_final)
 	@grep -v -E '^(read|wrote|generated-by|\[INFO)' $(FLOW_LOGS)/check_final.log
 
+# Spares by kind and cluster, their share of the cells and their reach from
+# every register
+spare-report: $(FINAL_DIR)/$(TOP).odb
+	FLOW_IN=$< $(call layout_stage,flow/spare_report.tcl,spare_report)
+	@grep -E '^(spare|slvt|reach)' $(FLOW_LOGS)/spare_report.log
+
 signoff-early: $(FLOW_DIR)/6_detail_place.odb
 	signoff run signoff/pcs.toml --early $(FLOW_DIR)/$(TOP)_placed.def
 
@@ -244,5 +265,5 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place cts route gds picture eco-room-picture final routed-timing clocks ci-flow ci-early check-floorplan check-final signoff-early FORCE
+.PHONY: synth floorplan place cts route gds picture eco-room-picture final routed-timing clocks ci-flow ci-early check-floorplan check-final spare-report signoff-early FORCE
 .DELETE_ON_ERROR:

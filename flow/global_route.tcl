@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] read_modes.tcl]
 set ::clock_tree_built 1
 read_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $base_dont_use
 set_dont_touch [get_cells $port_buffers_kept]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

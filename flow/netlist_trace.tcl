@@ -75,12 +75,16 @@ proc net_loads {net pin} {
     return $found
 }
 
-# The port whose clock reaches each scan flop, as a dict.
+# The port whose clock reaches each scan flop, as a dict. A spare flop that
+# is not in use has its clock tied low and belongs to no domain.
 proc clock_domains {block} {
     set domains {}
     foreach inst [$block getInsts] {
         if {![is_scan_flop $inst]} continue
-        set source [net_source [[$inst findITerm CLK] getNet] 1]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set driver [net_driver $clock_net]
+        if {$driver ne "" && ![is_port $driver] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+        set source [net_source $clock_net 1]
         if {$source eq "" || ![is_port $source]} {
             error "the clock of [$inst getName] comes from no port"
         }

@@ -10,7 +10,7 @@ read_db $::env(FLOW_IN)
 source [file join [file dirname [info script]] read_libraries.tcl]
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $base_dont_use
 set_dont_touch [get_cells $port_buffers_kept]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

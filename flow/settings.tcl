@@ -8,6 +8,10 @@ set thread_count           6
 set lib_dir                $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir                $::env(PLATFORM_DIR)/lef
 set vt_flavours            $::env(FLOW_VTS)
+# The spares' flavours join those of synthesis in every layout stage.
+foreach vt $::env(SPARE_VTS) {
+    if {$vt ni $vt_flavours} { lappend vt_flavours $vt }
+}
 set macro_masters          {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 
 # ============================================================================
@@ -111,6 +115,61 @@ set port_buffer            BUFx4_ASAP7_75t_R
 
 # Flops without a scan twin, latches and the platform's congestion set.
 set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
+# The base's own stages never take the spares' flavours.
+set base_dont_use          [concat $dont_use_cells [lmap vt $::env(SPARE_VTS) { string cat "*_ASAP7_75t_" $vt }]]
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+set spare_prefix           spare_
+set spare_group_cells      12
+set spare_tie_inputs       24
+set spare_grid_pitch       30.0
+set spare_grid_search      6.0
+set spare_density_bin      3.0
+set spare_logic_reach      15.0
+
+# Clusters beside the late change: name, the registers that they spread over
+# and their mix. Each is twice the cells that the late change of release 2.0
+# added there. The window reserve holds its SLVT adder chain with four to
+# spare and twice its gates.
+set spare_near_clusters {
+    window {^u_run_former\.(class_range|decide_match)} {
+        FAx1_ASAP7_75t_SL 36  NAND2x2_ASAP7_75t_SL 4  AND2x4_ASAP7_75t_SL 2  INVx1_ASAP7_75t_SL 8
+    }
+    run_former {^u_run_former\.(class_range|run_break)} {
+        SDFHx1_ASAP7_75t_R 40   INVx1_ASAP7_75t_R 32    BUFx2_ASAP7_75t_R 16    NOR2x1_ASAP7_75t_R 30
+        AO21x1_ASAP7_75t_SL 38  AO22x1_ASAP7_75t_SL 24  AO221x1_ASAP7_75t_SL 14 AO222x2_ASAP7_75t_SL 10
+        AO332x1_ASAP7_75t_SL 8  AO32x1_ASAP7_75t_SL 6   AND2x2_ASAP7_75t_SL 6   OA331x1_ASAP7_75t_SL 4
+        AO22x2_ASAP7_75t_SL 2   AO331x1_ASAP7_75t_SL 2  OR2x2_ASAP7_75t_SL 2    AND2x2_ASAP7_75t_L 14
+        AO22x1_ASAP7_75t_L 4    AND3x1_ASAP7_75t_L 2    OA331x1_ASAP7_75t_L 2   AO221x1_ASAP7_75t_L 2
+        AND2x2_ASAP7_75t_R 6    OAI22x1_ASAP7_75t_R 8   HB1xp67_ASAP7_75t_R 8
+    }
+    configuration {^u_(ahb_regs\.config_q|cdc\.(commit_data|cfg_shadow))\\?\[(49[0-9]|50[0-4])\\?\]} {
+        SDFHx4_ASAP7_75t_R 8    SDFHx1_ASAP7_75t_R 16   AO21x1_ASAP7_75t_R 8    AO221x1_ASAP7_75t_R 8
+        AND5x1_ASAP7_75t_R 4    AND2x2_ASAP7_75t_R 2    NOR2x1_ASAP7_75t_R 2    INVx1_ASAP7_75t_R 6
+        INVx1_ASAP7_75t_SL 4    BUFx2_ASAP7_75t_R 32    BUFx4_ASAP7_75t_R 2     HB1xp67_ASAP7_75t_R 8
+    }
+    sequencer {^u_sector_seq\.bank_cfg\\?\[[01]\\?\]\\?\[(49[0-9]|50[0-4])\\?\]} {
+        SDFHx1_ASAP7_75t_R 16   NAND2x1_ASAP7_75t_R 8   INVx1_ASAP7_75t_R 6     BUFx2_ASAP7_75t_R 8
+        HB1xp67_ASAP7_75t_R 8
+    }
+}
+
+# Mix of each grid cluster over the logic band and of each channel mouth
+set spare_grid_mix {
+    SDFHx1_ASAP7_75t_R 3   FAx1_ASAP7_75t_R 1     NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2
+    INVx1_ASAP7_75t_R 2    BUFx2_ASAP7_75t_R 2    AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1   AO22x1_ASAP7_75t_R 1   AO221x1_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1
+    AND2x2_ASAP7_75t_R 1   HB1xp67_ASAP7_75t_R 1
+}
+set spare_mouth_mix {
+    SDFHx1_ASAP7_75t_R 1   NAND2x1_ASAP7_75t_R 1  NOR2x1_ASAP7_75t_R 1   AO22x1_ASAP7_75t_R 1
+    INVx1_ASAP7_75t_R 2    BUFx2_ASAP7_75t_R 2    HB1xp67_ASAP7_75t_R 2
+}
+set spare_tie_low          TIELOx1_ASAP7_75t_R
+set spare_tie_high         TIEHIx1_ASAP7_75t_R
 
 # ============================================================================
 # Placement repair
