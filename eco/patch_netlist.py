@@ -29,6 +29,8 @@ CONFIG_GROUPS = ("u_ahb_regs.config_q", "u_cdc.commit_data", "u_cdc.cfg_shadow",
                  "u_sector_seq.bank_cfg[0]", "u_sector_seq.bank_cfg[1]")
 SCALE_BITS = range(505, 509)
 
+SPARE = "spare_"
+
 # The window's compressor and clamp are on the bounds' critical paths.
 WINDOW_VT = "SL"
 
@@ -492,8 +494,10 @@ def main():
     def rtl_name(name):
         return name.split("$", 1)[0]
 
+    # The base's spare flops are no registers of the design.
     late_registers = {name for name, (cell, *_) in late.items() if cell.startswith("DFF")}
-    base_registers = {rtl_name(name) for name, (cell, *_) in netlist.instances.items() if cell.startswith("SDF")}
+    base_registers = {rtl_name(name) for name, (cell, *_) in netlist.instances.items()
+                      if cell.startswith("SDF") and not name.startswith(SPARE)}
     new_names = sorted(name for name in late_registers if rtl_name(name) not in base_registers)
     gone = sorted(base_registers - {rtl_name(name) for name in late_registers})
     if gone:
