@@ -89,11 +89,26 @@ foreach inst [$block getInsts] {
 # Register trees
 # ============================================================================
 
+# The spare flops are dont_touch against repair, which the tree builder
+# refuses, so they are freed while it runs. Their clocks are tied, so the
+# tree never reaches them.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+
 clock_tree_synthesis \
     -root_buf  $clock_root_buffer \
     -buf_list  $clock_buffers \
     -max_skew  $clock_max_skew \
     -max_slew  $clock_max_slew
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # The constraints are read again with the tree built, which propagates the
 # clocks in both modes and counts the port delays from the registers' mean

@@ -96,8 +96,9 @@ proc logic_near {x y reach} {
 
 # A group is at most spare_group_cells spares at one point with their own
 # TIELO cells, so tie nets stay short. Every input pin is tied low, outputs
-# stay open, and gates and ties are dont_touch. Flops are left free, because
-# a dont_touch flop stops the tree builder.
+# stay open, and every spare and tie is dont_touch, so that no repair sizes
+# or removes it. The tree stage frees the flops while it builds the tree,
+# because a dont_touch flop stops the tree builder.
 set spare_count 0
 set spare_area 0.0
 set kinds {}
@@ -129,9 +130,7 @@ proc add_group {cluster group masters x y} {
             if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             lappend inputs [$inst findITerm [$mterm getName]]
         }
-        if {![string match SDF* $master_name]} {
-            lappend ::held $inst
-        }
+        lappend ::held $inst
         set master [$inst getMaster]
         set ::spare_area [expr {$::spare_area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
         dict incr ::kinds $master_name
