@@ -14,6 +14,7 @@ include eco/eco.mk
 include eco/layout.mk
 include eco/views.mk
 include eco/checks.mk
+include eco/metal.mk
 
 # ============================================================================
 # Sign-off
@@ -52,8 +53,10 @@ signoff: final views feed-points
 	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
+	$(MAKE) spare-report || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	echo "own checks and sign-off of both revisions: exit $$status"; \
+	$(MAKE) metal-signoff || status=1; \
+	echo "own checks and sign-off of the three revisions: exit $$status"; \
 	exit $$status
 
 # The late revision on the routed base, its views, its sign-off and its own
@@ -71,4 +74,21 @@ eco-signoff: eco-layout eco-views eco-frozen
 	echo "own checks and sign-off of the late revision: exit $$status"; \
 	exit $$status
 
-.PHONY: signoff-bench ci feed-points signoff eco-signoff
+# The metal-only revision on the base's spares, its views, its sign-off and
+# its own checks. The reset check and the equivalence of the late synthesis
+# netlist to the late RTL are the all-layer revision's, on the same RTL.
+METAL_SIGNOFF_CONFIG := signoff/pcs_metal.toml
+
+metal-signoff: metal-layout metal-gds metal-views metal-frozen
+	status=0; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) metal-routed-timing || status=1; \
+	$(MAKE) metal-check-layout || status=1; \
+	$(MAKE) metal-scan-sim || status=1; \
+	$(MAKE) metal-report || status=1; \
+	$(MAKE) eco-reset-xcheck || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	echo "own checks and sign-off of the metal revision: exit $$status"; \
+	exit $$status
+
+.PHONY: signoff-bench ci feed-points signoff eco-signoff metal-signoff
