@@ -3,6 +3,18 @@
 # Run-break reserve and merger loop slack at SS
 # ============================================================================
 
+# A run may raise the reserve through RUN_BREAK_SLACK_LEAST to see the check
+# fail on a scratch layout. A value under the setting is refused, so the
+# environment cannot weaken the check.
+if {[info exists ::env(RUN_BREAK_SLACK_LEAST)]} {
+    set reserve $::env(RUN_BREAK_SLACK_LEAST)
+    if {![string is double -strict $reserve] || $reserve < $run_break_slack_least} {
+        error "run-break margin: RUN_BREAK_SLACK_LEAST=$reserve is not a reserve of at least $run_break_slack_least ps"
+    }
+    set run_break_slack_least $reserve
+    puts [format "run_break_reserve          %7.1f ps from the environment" $run_break_slack_least]
+}
+
 # The late change adds to the run break, so the base keeps a setup margin at
 # SS on the ring-state read into the break decision and from the decision
 # into label allocation. Paths that end at a clock gate's enable are also
