@@ -226,6 +226,31 @@ ci-flow: $(FLOW_DIR)/4_global_place.odb
 	FLOW_IN=$< FLOW_SDC=$(SHIFT_SDC) $(call layout_stage,flow/ci_checks.tcl,ci_shift)
 	@grep -E '^(ci:|CI )' $(FLOW_LOGS)/ci_shift.log
 
+# The run-break check's gate-enable part on a scratch copy of a routed layout
+# whose worst decision path also drives a clock gate's enable, against a
+# reserve above that path's slack. It passes when the check fails on the
+# gate-enable path, and fails when the check passes or stops on anything
+# else. BREAK_GATE_IN names the layout, with its SPEF beside it.
+BREAK_GATE_DIR     := $(FLOW_DIR)/break_gate
+BREAK_GATE_IN      ?= $(FINAL_DIR)/$(TOP).odb
+BREAK_GATE_SPEF    ?= $(BREAK_GATE_IN:.odb=.spef)
+BREAK_GATE_RESERVE ?= 250.0
+
+break-margin-bad: $(BREAK_GATE_IN)
+	@mkdir -p $(BREAK_GATE_DIR)/reports $(FLOW_LOGS)
+	FLOW_IN=$< FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(BREAK_GATE_SPEF) FLOW_OUT=$(BREAK_GATE_DIR)/$(TOP).odb \
+	    $(call layout_stage,flow/break_gate_tap.tcl,break_gate_tap)
+	@grep '^gate_tap' $(FLOW_LOGS)/break_gate_tap.log
+	FLOW_IN=$(BREAK_GATE_DIR)/$(TOP).odb FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(BREAK_GATE_SPEF) FLOW_MODE=func \
+	    FLOW_CORNER=ss FLOW_REPORTS=$(BREAK_GATE_DIR)/reports RUN_BREAK_SLACK_LEAST=$(BREAK_GATE_RESERVE) \
+	    $(call layout_run,flow/report_routed.tcl,break_gate_check); status=$$?; \
+	grep -E '^(run_break|merger_loop|RUN BREAK|Error)' $(FLOW_LOGS)/break_gate_check.log; \
+	if [ $$status -ne 0 ] && grep -q '^Error: .*run-break margin under .* to gate enables has' $(FLOW_LOGS)/break_gate_check.log; then \
+	    echo "break-margin-bad: the gate-enable part failed, exit $$status"; \
+	else \
+	    echo "break-margin-bad: no gate-enable miss, exit $$status"; exit 1; \
+	fi
+
 check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	FLOW_IN=$< $(call layout_stage,flow/check_floorplan.tcl,check_floorplan)
 	@grep -v -E '^(read|wrote|generated-by|\[INFO)' $(FLOW_LOGS)/check_floorplan.log
@@ -244,5 +269,6 @@ ci-early: $(FLOW_DIR)/4_global_place.odb
 
 FORCE:
 
-.PHONY: synth floorplan place cts route gds picture eco-room-picture final routed-timing clocks ci-flow ci-early check-floorplan check-final signoff-early FORCE
+.PHONY: synth floorplan place cts route gds picture eco-room-picture final routed-timing clocks ci-flow ci-early check-floorplan check-final \
+    break-margin-bad signoff-early FORCE
 .DELETE_ON_ERROR:
