@@ -67,4 +67,7 @@ Gated netlist, T9      routed, late      27.7,     0         6.3, 6.3   9       
 Release 2.0 records,   both revisions,   48.9,     0         9.7, 7.1   9         0      58,250 die; both
 T9                     sign-off with                                                     SIGNOFF PASS
                        --record
+Run-break gate check,  scratch copy,     27.7      0         24.0 (SS)  --        --     58,250 die; 1 buffer
+release 2.0 layout     own timing, check                                                 added, check fails at
+                       fails                                                             a 250 ps reserve
 =====================  ================  ========  ========  =========  ========  =====  ======================
