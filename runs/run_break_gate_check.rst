@@ -48,7 +48,7 @@ the copy has to the gate and below the 294.8 ps of the ring-state read. The
 settings set the reserve in every session, so the check now takes a higher
 reserve from ``RUN_BREAK_SLACK_LEAST`` and refuses a lower one (50 ps and a
 word were both refused). Without the variable, the release layout gives a
-log and five reports that are byte for byte those before the change.
+log and seven reports that are byte for byte those before the change.
 
 3. Command
 ==========
