@@ -8,6 +8,7 @@
 include flow/flow.mk
 include flow/views.mk
 include tb/bench.mk
+include tb/union.mk
 include model/model.mk
 include tools/checks_sim.mk
 include eco/eco.mk
