@@ -102,9 +102,10 @@ ID   Failing case                                 Severity Fix                  
 ==== ============================================ ======== ================================================ ====================
 O1   One union may take 18 table cycles (two      high     A find of a union that ends two or more links    review_scenes
      finds of eight reads and two writes), so a            from its start label rewrites that label's       (binomial label
-     sector with a union on every ring of                  parent to the root after the union. The union    trees), bound in
-     columns 1 to 7 could need 16,002 cycles,              engine then needs at most 5,588 cycles a sector, plan section 6.1
-     above the chip's 10,376 cycles a sector               and the worst sector 8,720 with pass and fold
+     sector with a union on every ring of                  parent to the root after the union. The union    trees), union_bound
+     columns 1 to 7 could need 16,002 cycles,              engine then needs at most 5,588 cycles a sector, (make bench-union),
+     above the chip's 10,376 cycles a sector               and the worst sector 8,720 with pass and fold    bound in plan
+                                                                                                            section 6.1
 ==== ============================================ ======== ================================================ ====================
 
 5. Review of the power section
