@@ -81,7 +81,7 @@
  
  5.5 Fold
  --------
-@@ -438,20 +438,43 @@
+@@ -444,20 +444,43 @@
  8. Late change
  ==============
  
@@ -196,7 +196,7 @@
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / "tests" / "cases"
-@@ -853,6 +853,133 @@
+@@ -892,6 +892,133 @@
      return settings, body
  
  
@@ -330,7 +330,7 @@
  def case_bp():
      body = Stimulus()
      random_sectors(body, 77, [(0, 10, "street"), (3, 11, "trees"), (6, 12, "parking"), (0, 11, "street")])
-@@ -883,6 +1010,11 @@
+@@ -935,6 +1062,11 @@
       "Bands of 0 to 3 points, points on a line, fits without seed points and a sector without any return."),
      ("bp", case_bp, "Four urban sectors for backpressure on both output streams."),
      ("short", case_short, "Three urban sectors for the reset tests."),
@@ -562,7 +562,7 @@
  
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -105,7 +105,8 @@
+@@ -108,7 +108,8 @@
  tables         short          Reset values, writable and reserved bits, read-only and
                                unmapped addresses, ignored address bits, a read in the cycle
                                after a write, ERROR for every size but 32 bits (two cycles, no
@@ -572,7 +572,7 @@
                                table written and read back with TABLE_CMD, then the short case
                                with its last descriptor beat held (STATUS.IDLE must read 0)
                                and each IRQ_STATUS flag cleared by W1C with irq following
-@@ -122,6 +123,11 @@
+@@ -125,6 +126,11 @@
                                400. The streams keep flowing and match. A write and a
                                read-back start in the first hclk cycle after the reset, and
                                every register shows its reset value.
@@ -584,7 +584,7 @@
  reset_both     review_scenes  Both resets together for exactly 40 ns from a random start.
                                A first-cycle write and read-back, reset values, then each
                                reset alone in every cycle of a table write, a commit and a
-@@ -205,6 +211,11 @@
+@@ -227,6 +233,11 @@
          degenerate (default planes)
  R11     none, a floorplan finding
  R12     every case run (SOLVE_GAP_MAX at most 160), workload and degenerate
