@@ -398,10 +398,10 @@ labels and 127 links. On random range levels a rewrite can cost one cycle
 more than it saves later.
 
 The directed case union_bound comes nearest, with a star of 66 labels that
-loses once a column to binomial trees of rank 1 to 5 so that 449 of its finds
-start two links deep, and ``make bench-union`` at commit ``23a5216`` measured
-its union engine busy for 2,816 of the 5,588 cycles of the bound, in a label
-stage of 2,833 cycles against 7,700.
+loses once a column to binomial trees of rank 1 to 5, so that in columns 2 to
+6 the star's labels are found two links deep, and ``make bench-union`` at
+commit ``23a5216`` measured its union engine busy for 2,816 of the 5,588
+cycles of the bound, in a label stage of 2,833 cycles against 7,700.
 
 7. Clocks, resets and modes
 ===========================
