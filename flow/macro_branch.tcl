@@ -238,6 +238,27 @@ proc feed_tap_enables {block} {
         set half [expr {$x < $die_middle ? "west" : "east"}]
         dict lappend halves $half $leaf
     }
+    # Repair between two calls can leave a trunk hanging from a tap of the
+    # other half. A tap that then changes halves would close a loop through
+    # the two buffers, so such a trunk goes back onto the root first.
+    foreach half {west east} {
+        set trunk [$block findInst scan_en_taps_$half]
+        if {$trunk eq "NULL"} continue
+        set input [$trunk findITerm A]
+        set source [$input getNet]
+        while {$source ne "NULL"} {
+            set driver [lindex [lmap iterm [$source getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            if {[string match scan_en_tap_* [$driver getName]]} {
+                $input disconnect
+                $input connect $root
+                puts "scan enable trunk $half moved from [$driver getName] back to the root"
+                break
+            }
+            set source [[$driver findITerm A] getNet]
+        }
+    }
+
     dict for {half leaves} $halves {
         if {![llength $leaves]} continue
         set trunk [$block findInst scan_en_taps_$half]
