@@ -168,7 +168,9 @@ proc expand {mix} {
 
 # The groups of a cluster are spread over the registers that its pattern
 # names, in the order of their places, so every part of the change has
-# spares beside it.
+# spares beside it. Each group takes the least dense bin near its register:
+# groups put on the registers themselves pushed the class stage's logic apart
+# and made class_range's next value 120 ps later than in release 2.0.
 set clusters {}
 foreach {cluster pattern mix} $spare_near_clusters {
     set anchors {}
@@ -186,8 +188,16 @@ foreach {cluster pattern mix} $spare_near_clusters {
     set groups [expr {int(ceil(double([llength $masters]) / $spare_group_cells))}]
     for {set group 0} {$group < $groups} {incr group} {
         lassign [lindex $anchors [expr {int(($group + 0.5) * [llength $anchors] / $groups)}]] x y
+        set point [least_dense $x $y $spare_grid_search]
+        if {![llength $point]} {
+            error "spare cells: no free bin near the registers of cluster $cluster"
+        }
         set members [lrange $masters [expr {$group * $spare_group_cells}] [expr {($group + 1) * $spare_group_cells - 1}]]
-        add_group $cluster $group $members $x $y
+        add_group $cluster $group $members {*}$point
+        # The group's own area counts in the map, so the next group looks
+        # elsewhere.
+        lassign $point px py
+        dict incr density "[expr {($px - [$core xMin]) / $bin}] [expr {($py - [$core yMin]) / $bin}]" [expr {$bin * $bin}]
     }
     puts [format "spare cluster %-14s %4d cells in %2d groups over %4d registers" $cluster [llength $masters] $groups [llength $anchors]]
     lappend clusters $cluster
