@@ -169,11 +169,16 @@ proc clock_of {inst} {
 
 # A register is a cell with a clock input and a Q or QN output, which leaves
 # out clock gates and macros. Clock gates get lines of their own, since the
-# clock net that feeds a gate is a leaf of the tree too.
+# clock net that feeds a gate is a leaf of the tree too. A spare flop whose
+# clock is still tied low is no register, so a spare that a revision uses
+# shows as a new one.
 set registers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    set clock_driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$clock_driver ne "" && ![is_port $clock_driver] &&
+        [string match TIELO* [[[$clock_driver getInst] getMaster] getName]]} continue
     if {[$inst findITerm GCLK] ne "NULL"} {
         puts $out "gate [$inst getName] [$master getName] [clock_of $inst]"
         continue

@@ -69,6 +69,12 @@ def main():
     args = parser.parse_args()
 
     _, _, base, base_drivers = read(args.base)
+    declarations = Path(args.base).read_text()
+    declarations = declarations[:declarations.index(";\n", declarations.index(");")) + 2 + 200000]
+    base_inputs = {plain(name) for name in re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\\\S+|\w+)", declarations, re.M)}
+    base_outputs = {plain(name) for name in re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\\\S+|\w+)", declarations, re.M)}
+    if not base_inputs or not base_outputs:
+        sys.exit("map spares: no port declarations found in the base netlist")
     _, _, late, late_drivers = read(args.late)
     places = read_locations(args.def_file)
 
@@ -368,6 +374,58 @@ def main():
         leaves[best[1]].append(spare)
         moved_leaves += best[1] != net
 
+    # An output port that the patch drives from a new gate keeps its base
+    # buffer at the port: the gate drives the buffer's input, and what read
+    # the buffer's output reads its old input.
+    ports = 0
+    port_spares = []
+    for name, (cell, pins, *_) in base.items():
+        port = pins.get("Y")
+        if not cell.startswith(("BUF", "INV")) or name not in late or port is None \
+                or port.split("[")[0] not in base_outputs or late[name][1].get("Y") == port:
+            continue
+        gate = mapping.get(late_drivers.get(port, ("",))[0])
+        if gate is None:
+            sys.exit(f"map spares: port {port} lost its driver {name} to a cell that is not mapped")
+        moved = re.sub(r"\W+", "_", port).strip("_") + "_gate"
+        final[gate] = {pin: (moved if net == port else net) for pin, net in final[gate].items()}
+        if cell.startswith("BUF"):
+            inside = late[name][1]["Y"]
+            for other in final:
+                for pin, net in final[other].items():
+                    if net == inside and other != name:
+                        final[other][pin] = pins["A"]
+            final[name]["A"] = moved
+        else:
+            # An inverter at the port cannot pass the gate's value, so a spare
+            # buffer beside the gate drives the port's wire and the inverter
+            # keeps feeding the gate.
+            x, y = position[gate]
+            candidates = [spare for spare in free["BUF"] if not spare.startswith(SPARE + "window_")]
+            if not candidates:
+                sys.exit(f"map spares: no free spare buffer for port {port}")
+            buffer = min(candidates, key=lambda spare: (abs(position[spare][0] - x) + abs(position[spare][1] - y)
+                                                        - 1000 * drive_of(base[spare][0]), spare))
+            free["BUF"].remove(buffer)
+            port_spares.append(buffer)
+            final[buffer] = {"A": moved, "Y": port}
+            final[name]["Y"] = late[name][1]["Y"]
+        final[name]["Y"] = port if cell.startswith("BUF") else final[name]["Y"]
+        ports += 1
+
+    # A removed cell's input whose driver the patch took away joins the
+    # nearest TIELO net, so that no pin is left undriven.
+    driven = {net for name in final for pin, net in final[name].items() if pin in OUTPUT_PINS}
+    tied_dead = 0
+    for name in removed:
+        for pin, net in list(final[name].items()):
+            if pin in OUTPUT_PINS or net in driven or net.lstrip("\\").split("[")[0] in base_inputs:
+                continue
+            x, y = position[name] if name in position else (0, 0)
+            tie = min(tie_low, key=lambda tie: (abs(position[tie][0] - x) + abs(position[tie][1] - y), tie))
+            final[name][pin] = tie_low[tie]
+            tied_dead += 1
+
     # Every spare that the patch maps must take each input, so no tie is left
     # on a used spare.
     for spare in mapping.values():
@@ -424,6 +482,7 @@ def main():
     Path(args.chains_out).write_text("\n".join(chain_lines) + "\n")
 
     used = Counter(base[spare][0] for name, spare in mapping.items() if not late[name][0].startswith(("TIEHI", "TIELO")))
+    used.update(base[spare][0] for spare in port_spares)
     other_master = sum(1 for name, spare in mapping.items()
                        if not late[name][0].startswith(("TIEHI", "TIELO")) and base[spare][0] != late[name][0])
     distances = sorted(((abs(position[mapping[name]][0] - target(name)[0]) + abs(position[mapping[name]][1] - target(name)[1])) / DBU, name)
@@ -432,6 +491,7 @@ def main():
              f"base cells removed by the patch, kept as dead loads {len(removed)}",
              f"spares of another master {other_master}, improving moves and swaps {moves}",
              f"new registers on another free leaf than the patch gave {moved_leaves}",
+             f"output ports kept behind their base buffer {ports}, inputs of removed cells tied low {tied_dead}",
              f"connection changes {sum(1 for line in changes if line.startswith(('connect', 'disconnect')))}, "
              f"new nets {len(new_nets)}, nets touched {len(touched)}",
              f"distance from spare to its cell's neighbours, um: median {distances[len(distances) // 2][0]:.1f}, "

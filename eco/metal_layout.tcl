@@ -94,13 +94,143 @@ foreach net $touched {
 puts "metal changes: [dict get $counts net] new nets, [dict get $counts connect] connections, [dict get $counts disconnect] pins cut, [llength $touched] nets to route"
 global_route -end_incremental
 
+# The free spare nearest a point. Delay cells come first: a buffer is taken
+# only where it lies much nearer.
+proc nearest {insts x y} {
+    set best ""
+    set least 1e18
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set distance [expr {$distance + 10000}]
+        }
+        if {$distance < $least} {
+            set least $distance
+            set best $inst
+        }
+    }
+    return $best
+}
+
+# ============================================================================
+# Slew on spares
+# ============================================================================
+
+# A spare of weak drive on a long new net breaks the slew limit. Loads more
+# than spare_slew_near from the driver move behind the free spare buffer
+# nearest the midpoint between the driver and them.
+set spare_slew_near  15.0
+set spare_slew_reach 40.0
+set touched_names {}
+foreach net $touched { dict set touched_names [$net getName] 1 }
+
+proc electrical_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin]} {
+            error "metal layout: electrical miss at port $pin_name"
+        }
+        set net [[find_iterm [find_inst $inst_name] $pin] getNet]
+        if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc free_buffers {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match "${::spare_prefix}*" [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm Y] getNet] eq "NULL"} { lappend found $inst }
+    }
+    return $found
+}
+
+set slew_spares 0
+set dbu [$block getDefUnits]
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set nets [electrical_nets]
+    puts "metal slew round $round: [llength $nets] nets over a slew or capacitance limit"
+    if {![llength $nets]} break
+    global_route -start_incremental
+    set free [free_buffers]
+    foreach net $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq ""} {
+            error "metal layout: [$net getName] misses a limit and has no cell driver"
+        }
+        if {[llength [$net getBTerms]]} {
+            puts "metal slew: [$net getName] reaches a port and is left to the port's own buffer"
+            continue
+        }
+        set driver_name [[$driver getInst] getName]
+        if {![string match "${spare_prefix}*" $driver_name] && ![dict exists $touched_names [$net getName]]} {
+            error "metal layout: base net [$net getName] misses a limit"
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > $spare_slew_near * $dbu} {
+                lappend far $iterm
+                incr sum_x $load_x
+                incr sum_y $load_y
+            }
+        }
+        if {![llength $far]} {
+            set far $loads
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr sum_x $load_x
+                incr sum_y $load_y
+            }
+        }
+        set middle_x [expr {($x + $sum_x / [llength $far]) / 2}]
+        set middle_y [expr {($y + $sum_y / [llength $far]) / 2}]
+        set buffer [nearest $free $middle_x $middle_y]
+        if {$buffer eq ""} { error "metal layout: no free spare buffer for [$net getName]" }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set reach [expr {(abs($buffer_x - $middle_x) + abs($buffer_y - $middle_y)) / double($dbu)}]
+        if {$reach > $spare_slew_reach} {
+            error [format "metal layout: the nearest free spare buffer for %s is %.1f um away, over %.0f um" [$net getName] $reach $spare_slew_reach]
+        }
+        set free [lsearch -all -inline -not -exact $free $buffer]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        set buffered [odb::dbNet_create $block "[$buffer getName]_slew"]
+        [$buffer findITerm Y] connect $buffered
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr slew_spares
+        puts [format "metal slew: %s, %d of %d loads behind %s (%s)" [$net getName] [llength $far] [llength $loads] \
+            [$buffer getName] [[$buffer getMaster] getName]]
+    }
+    global_route -end_incremental
+}
+puts "metal slew: $slew_spares spares taken"
+
 # ============================================================================
 # Hold on spares
 # ============================================================================
 
-# Hold misses at FF in either mode are mended with free spare delay cells
-# and buffers only, each put ahead of the failing pin from the nearest
-# cluster. A spare is free while its output is open.
+# Hold misses at either corner and in either mode are mended with free spare
+# delay cells and buffers only, each put ahead of the failing pin from the
+# nearest cluster. A spare is free while its output is open.
 proc free_delays {} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -114,23 +244,6 @@ proc free_delays {} {
     return $found
 }
 
-proc nearest {insts x y} {
-    set best ""
-    set least 1e18
-    foreach inst $insts {
-        lassign [$inst getLocation] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        # Delay cells first: a buffer is taken only where it lies much nearer.
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set distance [expr {$distance + 10000}]
-        }
-        if {$distance < $least} {
-            set least $distance
-            set best $inst
-        }
-    }
-    return $best
-}
 
 # The margin that the repair aims at in both modes and corners, and the
 # farthest spare that it takes for one pin

@@ -61,21 +61,25 @@ def main():
             spares.append(line)
     if not spares:
         sys.exit("metal report: the map report lists no spares")
-    hold = Counter()
-    rounds = None
+    # Spares taken by the layout stage's slew and hold repair
+    repair = Counter()
+    totals = {}
     for line in Path(args.log).read_text().splitlines():
-        match = re.match(r"^metal hold: \S+ at \S+ ps behind (\S+) \((\S+)\)$", line)
+        match = re.match(r"^metal (hold|slew): \S+.* behind (\S+) \((\S+)\)$", line)
         if match:
-            hold[match.group(2)] += 1
-        match = re.match(r"^metal hold: (\d+) spares taken$", line)
+            repair[match.group(3)] += 1
+            totals[match.group(1) + " named"] = totals.get(match.group(1) + " named", 0) + 1
+        match = re.match(r"^metal (hold|slew): (\d+) spares taken$", line)
         if match:
-            rounds = int(match.group(1))
-    if rounds is None:
-        sys.exit("metal report: the layout log has no hold summary")
-    if rounds != sum(hold.values()):
-        sys.exit(f"metal report: the log names {sum(hold.values())} hold spares of {rounds}")
+            totals[match.group(1)] = int(match.group(2))
+    for kind in ("slew", "hold"):
+        if kind not in totals:
+            sys.exit(f"metal report: the layout log has no {kind} summary")
+        if totals[kind] != totals.get(kind + " named", 0):
+            sys.exit(f"metal report: the log names {totals.get(kind + ' named', 0)} {kind} spares of {totals[kind]}")
+    hold = repair
 
-    lines.append("Spares by master (mapping, then hold repair):")
+    lines.append(f"Spares by master, mapping with slew ({totals['slew']}) and hold ({totals['hold']}) repair:")
     for line in spares:
         words = line.split()
         master, used, left = words[1], int(words[3]), int(words[5])
