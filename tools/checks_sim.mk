@@ -51,6 +51,8 @@ XCHECK_DIR    ?= $(CHECKS_DIR)/reset
 XCHECK_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_MODELS ?= $(wildcard models/*.v)
 XCHECK_TB     ?= tb/reset/pcs_reset_xcheck_tb.sv
+# -nospecify for a netlist with the kit's cell models
+XCHECK_FLAGS  ?=
 
 .PHONY: reset-xcheck
 
@@ -58,7 +60,7 @@ reset-xcheck:
 	@test -n "$(XCHECK_RTL)" || { echo "reset-xcheck: design.json lists no RTL"; exit 1; }
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_TB) > $(XCHECK_DIR)/files.f
-	timeout 600 poppy sim -f $(XCHECK_DIR)/files.f --top pcs_reset_xcheck_tb --timescale 1ns/1ps --seed 1 \
+	timeout 600 poppy sim -f $(XCHECK_DIR)/files.f --top pcs_reset_xcheck_tb $(XCHECK_FLAGS) --timescale 1ns/1ps --seed 1 \
 	    --build-threads 4 --cache $(XCHECK_DIR)/cache > $(XCHECK_DIR)/reset_xcheck.log 2>&1; \
 	    status=$$?; grep -v '^- ' $(XCHECK_DIR)/reset_xcheck.log; \
 	    [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(XCHECK_DIR)/reset_xcheck.log | tail -n 1)" = "XCHECK PASS" ]
