@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+
 global_route -start_incremental
 
 # The update ties new loads of a buffered input to the port itself. They go
@@ -109,6 +110,25 @@ foreach bterm [$block getBTerms] {
     puts "eco: [llength $new_loads] loads of [$bterm getName] moved behind [$buffer getName]"
 }
 
+# Nets without a new cell are held too, so that the repair below buffers the
+# new nets alone. Repair of every net at the global routes' estimate took 22
+# buffers on base nets whose routed slew the base's sign-off passes, and
+# broke the limit of 250 cells.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set new 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $base_cells [[$iterm getInst] getName]]} {
+            set new 1
+            break
+        }
+    }
+    if {!$new} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 # A margin of 10 % keeps the routed slew under the limit that sign-off
 # reads after extraction.
 estimate_parasitics -placement
@@ -125,6 +145,9 @@ global_route -end_incremental
 
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 
 set added 0
