@@ -76,8 +76,9 @@ eco-signoff: eco-layout eco-views eco-frozen
 	exit $$status
 
 # The metal-only revision on the base's spares, its views, its sign-off and
-# its own checks. The reset check and the equivalence of the late synthesis
-# netlist to the late RTL are the all-layer revision's, on the same RTL.
+# its own checks. The equivalence of the late synthesis netlist to the late
+# RTL is the all-layer revision's, on the same RTL, and with the sign-off's
+# equiv check it leads from the metal netlist to the late RTL.
 METAL_SIGNOFF_CONFIG := signoff/pcs_metal.toml
 
 metal-signoff: metal-layout metal-gds metal-views metal-frozen
@@ -86,8 +87,8 @@ metal-signoff: metal-layout metal-gds metal-views metal-frozen
 	$(MAKE) metal-routed-timing || status=1; \
 	$(MAKE) metal-check-layout || status=1; \
 	$(MAKE) metal-scan-sim || status=1; \
+	$(MAKE) metal-reset-xcheck || status=1; \
 	$(MAKE) metal-report || status=1; \
-	$(MAKE) eco-reset-xcheck || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
 	echo "own checks and sign-off of the metal revision: exit $$status"; \
 	exit $$status

@@ -9,7 +9,7 @@ METAL_CHECKS  := build/metal/checks
 METAL_VIEWS   := build/metal/views
 
 .PHONY: metal-map metal-layout metal-gds metal-views metal-routed-timing metal-frozen metal-check-layout \
-    metal-scan-sim metal-report metal-signoff metal-picture
+    metal-scan-sim metal-reset-xcheck metal-report metal-signoff
 
 # ============================================================================
 # Mapping
@@ -99,6 +99,21 @@ metal-check-layout: $(METAL_FINAL)/$(TOP).odb
 metal-scan-sim: $(METAL_FINAL)/$(TOP).odb
 	$(MAKE) --no-print-directory eco-scan-sim ECO_CHECKS=$(METAL_CHECKS) ECO_LATE_NETLIST=$(METAL_FINAL)/$(TOP).v \
 	    ECO_LATE_CHAINS=$(METAL_FLOW)/reports/scan_chains.txt
+
+# Four-state reset on the metal netlist itself, with the kit's cell models
+# in each flavour, since its new resets are built from spare gates
+METAL_XCHECK_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+metal-reset-xcheck: $(METAL_FINAL)/$(TOP).odb
+	rm -rf $(METAL_CHECKS)/reset/cells
+	mkdir -p $(METAL_CHECKS)/reset/cells
+	for file in $(METAL_XCHECK_CELLS); do for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(METAL_CHECKS)/reset/cells/$${vt}_$$(basename $$file); \
+	done; done
+	$(MAKE) --no-print-directory -f tools/checks_sim.mk reset-xcheck XCHECK_DIR=$(METAL_CHECKS)/reset \
+	    XCHECK_RTL="$(METAL_XCHECK_CELLS) $$(ls $(METAL_CHECKS)/reset/cells/*.v) $(METAL_FINAL)/$(TOP).v" \
+	    XCHECK_FLAGS=-nospecify
 
 # Spares used and left, nets routed again and the layers whose shapes differ
 # from the base's GDS

@@ -168,15 +168,39 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$driver eq ""} {
             error "metal layout: [$net getName] misses a limit and has no cell driver"
         }
-        if {[llength [$net getBTerms]]} {
-            puts "metal slew: [$net getName] reaches a port and is left to the port's own buffer"
-            continue
-        }
+        # A base net that the revision left alone is the base's, which the
+        # routed sign-off judges, since global routes overstate some slews.
         set driver_name [[$driver getInst] getName]
         if {![string match "${spare_prefix}*" $driver_name] && ![dict exists $touched_names [$net getName]]} {
-            error "metal layout: base net [$net getName] misses a limit"
+            puts "metal slew: base net [$net getName] left as the base has it"
+            continue
         }
         lassign [[$driver getInst] getLocation] x y
+
+        # A port's net keeps the port: a spare buffer halfway to the pin
+        # drives it, and the driver and its other loads move onto a new net.
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            set pin_box [[lindex $bterms 0] getBBox]
+            set middle_x [expr {($x + ([$pin_box xMin] + [$pin_box xMax]) / 2) / 2}]
+            set middle_y [expr {($y + ([$pin_box yMin] + [$pin_box yMax]) / 2) / 2}]
+            set buffer [nearest $free $middle_x $middle_y]
+            if {$buffer eq ""} { error "metal layout: no free spare buffer for [$net getName]" }
+            set free [lsearch -all -inline -not -exact $free $buffer]
+            set inner [odb::dbNet_create $block "[$buffer getName]_slew"]
+            foreach iterm [concat [list $driver] $loads] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $inner
+            [$buffer findITerm Y] connect $net
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr slew_spares
+            puts [format "metal slew: %s, port driven by %s (%s)" [$net getName] [$buffer getName] [[$buffer getMaster] getName]]
+            continue
+        }
         set far {}
         set sum_x 0
         set sum_y 0

@@ -65,7 +65,7 @@ def main():
     repair = Counter()
     totals = {}
     for line in Path(args.log).read_text().splitlines():
-        match = re.match(r"^metal (hold|slew): \S+.* behind (\S+) \((\S+)\)$", line)
+        match = re.match(r"^metal (hold|slew): \S+.* (?:behind|driven by) (\S+) \((\S+)\)$", line)
         if match:
             repair[match.group(3)] += 1
             totals[match.group(1) + " named"] = totals.get(match.group(1) + " named", 0) + 1
@@ -86,7 +86,7 @@ def main():
         lines.append(f"  {master:<24} used {used + hold[master]:4d} left {left - hold[master]:4d}")
 
     touched = [line for line in Path(args.changes).read_text().splitlines() if line.startswith("touched ")]
-    lines.append(f"Nets routed again: {len(touched)} from the mapping, {2 * sum(hold.values())} around hold spares")
+    lines.append(f"Nets routed again: {len(touched)} from the mapping, {2 * sum(hold.values())} around the spares of slew and hold repair")
 
     base = db.Layout()
     base.read(args.base_gds)
