@@ -50,6 +50,7 @@ SIGNOFF_ARGS ?=
 signoff: final views feed-points
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) clocks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-sim || status=1; \

@@ -213,7 +213,7 @@ gds: $(FINAL_DIR)/$(TOP).gds
 
 picture: $(FLOW_DIR)/$(TOP).png
 
-final: route gds picture routed-timing clocks
+final: route gds picture routed-timing
 
 # Routed timing and clocks, one mode and corner a session as sign-off times
 # them.

@@ -59,8 +59,11 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# A margin of 10 % keeps the routed slew of long nets under the limit when
+# a late revision's router moves their neighbours: base nets within 2 % of
+# the limit broke it in the metal revision.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
