@@ -378,3 +378,62 @@ for line when traced from the base netlist. The layout check does not time
 the new sinks, which the sign-off's timing does, and the reset check watches
 the six control outputs only, so the reset value of RUN_SCALE rests on the
 bench.
+
+9. Metal-only revision
+======================
+
+The metal-only revision makes the same late change on the base's spare cells
+(Tortosa-PCS plan, section 12), so that only metal and via masks are new.
+It starts from the routed and filled base and from the all-layer revision's
+patched netlist as ``patch_netlist.py`` writes it, ahead of that revision's
+own repair. ``metal.mk`` holds its targets, which work in ``build/metal``.
+
+========================== ==================================================
+Target                     Action
+========================== ==================================================
+``metal-map``              ``map_spares.py`` maps every added cell onto a
+                           free spare of its function, writes the
+                           connection changes, the register map and the
+                           chain report of the metal netlist
+``metal-layout``           ``metal_layout.tcl`` applies only connection
+                           changes, mends slew and hold with free spare
+                           buffers and delay cells, routes the changed nets
+                           and stops if any cell was added, removed, moved
+                           or resized. The base's finish stage writes the
+                           views and adds no filler.
+``metal-gds``,             GDS and hand-off views, as for the base
+``metal-views``
+``metal-frozen``           ``metal_signoff.py`` writes the sign-off's frozen
+                           table and the crossing entries of the spares
+                           from the register map
+``metal-routed-timing``    Routed timing in both modes at SS and FF
+``metal-check-layout``     The late layout check against the base
+``metal-scan-sim``         Scan shift of the 16 chains on the metal netlist
+``metal-reset-xcheck``     The four-state reset check on the metal netlist
+                           with the kit's cell models
+``metal-report``           ``metal_report.py``: spares used and left, nets
+                           routed again, and the layers whose wiring differs
+                           from the base's GDS
+``metal-signoff``          The sign-off of ``signoff/pcs_metal.toml`` and
+                           every target above, with the equivalence of the
+                           late synthesis netlist to the late RTL
+========================== ==================================================
+
+The mapping puts the window's cells on the SLVT reserve alone, then the new
+registers, then the gates in order of how many of their neighbours are
+placed, each on the free spare of its function nearest the median of its
+neighbours. A spare of a weaker drive or a slower flavour than the patch
+chose costs 40 or 8 um more in that choice. Moves and pairwise swaps between
+spares of one function then shorten the half-perimeter wire length of the
+nets involved. A new register on an ungated leaf takes the free leaf whose
+registers lie nearest its spare. Where the patch drove an output port from a
+new gate, the port keeps its base buffer, or gets a spare buffer beside the
+gate where the base drove it from an inverter. A base cell that the patch
+removes stays as a dead load.
+
+The metal netlist keeps the spares' names, so the sign-off pairs the new
+registers with the late synthesis netlist's by function. The register map
+(``build/metal/flow/register_map.txt``) gives each late register's spare,
+and the crossing entries in ``signoff/pcs_metal_frozen.toml`` name the
+spares of the four new bits of the crossing's held words. The constraints
+bound the crossing by clock and need no change.
