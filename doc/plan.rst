@@ -1001,18 +1001,19 @@ Spares cannot move once the base masks are made, so on every trial of the
 base the metal-only revision is mapped and routed before the base is judged.
 A base whose spares cannot carry the change (a kind used up, setup at SS or
 the run-break reserve missed, hold unrepaired) gets a changed mix, reserve or
-placement and is not released. The expected figures are given below.
+placement and is not released. The expected figures are given below with
+those of the record run of release 2.1 (run record of release 2.1).
 
-==========================================  ===============  =====================
-Figure                                      Release 2.0      Release 2.1
-==========================================  ===============  =====================
-Spares                                      none             about 1,400, 1.3 % of
-                                                             the cell area
-Die, um2                                    58,250           about 58,650
-All-layer revision: cells added, moved or   239              at most 250
-resized
-Metal-only revision: cells added, removed,  --               0
+==================================  ============  ====================  ========================
+Figure                              Release 2.0   Release 2.1, plan     Release 2.1, measured
+==================================  ============  ====================  ========================
+Spares                              none          about 1,400, 1.3 %    1,336 and 287 tie cells,
+                                                  of the cell area      188.6 um2, 1.19 %
+Die, um2                            58,250        about 58,650          58,623
+All-layer revision: cells added,    239           at most 250           230
 moved or resized
-Metal-only revision: run-break reserve at   --               at least 100 ps
-SS
-==========================================  ===============  =====================
+Metal-only revision: cells added,   --            0                     0
+removed, moved or resized
+Metal-only revision: run-break      --            at least 100 ps       301.1 ps (routed
+reserve at SS                                                           layout's report)
+==================================  ============  ====================  ========================

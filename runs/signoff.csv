@@ -1,19 +1,19 @@
 name,figure,value
 pcs,bench_cycles_per_column,329
-pcs,cell_area_um2,15599.9
-pcs,core_area_um2,56063.1
-pcs,die_area_um2,58249.7
-pcs,die_aspect,1.5
+pcs,cell_area_um2,15883
+pcs,core_area_um2,56486.9
+pcs,die_area_um2,58623.4
+pcs,die_aspect,1.50001
 pcs,excepted_endpoints,11416
 pcs,exceptions,10
-pcs,hold_slack_ns,0.009732
+pcs,hold_slack_ns,0.008494
 pcs,max_delays_ns,1.176
 pcs,period_ns,1.176
-pcs,power_mw,58.7186
-pcs,setup_slack_ns,0.048928
+pcs,power_mw,59.1074
+pcs,setup_slack_ns,0.026122
 pcs,synth_cells,87161
 pcs,timed_endpoints,75721
-pcs,wire_length_um,873998
+pcs,wire_length_um,885987
 pcs_eco,bench_cycles_per_column,329
 pcs_eco,cell_area_um2,15636.2
 pcs_eco,core_area_um2,56063.1
