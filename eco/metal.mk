@@ -101,7 +101,8 @@ metal-scan-sim: $(METAL_FINAL)/$(TOP).odb
 	    ECO_LATE_CHAINS=$(METAL_FLOW)/reports/scan_chains.txt
 
 # Four-state reset on the metal netlist itself, with the kit's cell models
-# in each flavour, since its new resets are built from spare gates
+# in each flavour and the macros' models alone, since its new resets are
+# built from spare gates
 METAL_XCHECK_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
@@ -113,7 +114,7 @@ metal-reset-xcheck: $(METAL_FINAL)/$(TOP).odb
 	done; done
 	$(MAKE) --no-print-directory -f tools/checks_sim.mk reset-xcheck XCHECK_DIR=$(METAL_CHECKS)/reset \
 	    XCHECK_RTL="$(METAL_XCHECK_CELLS) $$(ls $(METAL_CHECKS)/reset/cells/*.v) $(METAL_FINAL)/$(TOP).v" \
-	    XCHECK_FLAGS=-nospecify
+	    XCHECK_MODELS="$(SCAN_MACROS)" XCHECK_FLAGS=-nospecify
 
 # Spares used and left, nets routed again and the layers whose shapes differ
 # from the base's GDS

@@ -68,6 +68,19 @@ Release 2.0 records,   both revisions,   48.9,     0         9.7, 7.1   9       
 T9                     sign-off with                                                     SIGNOFF PASS
                        --record
 Run-break gate check,  scratch copy,     27.7      0         24.0 (SS)  --        --     58,250 die; 1 buffer
-release 2.0 layout     own timing, check                                                 added, check fails at
-                       fails                                                             a 250 ps reserve
+release 2.0 layout     own timing,                                                       added, check fails at
+                       check fails                                                       a 250 ps reserve
+Spare base, trial 1    routed, partial   32.1      0         9.2        --        0      58,624 die; metal
+                       metal sign-off                                                    sign-off fails on a
+                                                                                         scan enable loop
+Spare base, trial 2    routed, both      -11.5,    --        5.5        --        0      58,624 die; late
+                       late layouts      -6.3                                            class_scaled paths
+                                                                                         miss
+Spare base, trial 3    routed, both      34.2;     0         7.5; 6.4,  9         0      58,624 die; all-layer
+                       late layouts,     31.2,               7.8                         231 added, metal 0
+                       partial metal     25.8
+                       sign-off
+Release 2.1 records    three revisions,  26.1,     0         8.5, 6.3   5         0      58,623 die; base and
+                       sign-off with     26.1                                            all-layer SIGNOFF
+                       --record                                                          PASS
 =====================  ================  ========  ========  =========  ========  =====  ======================
