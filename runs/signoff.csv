@@ -15,18 +15,18 @@ pcs,synth_cells,87161
 pcs,timed_endpoints,75721
 pcs,wire_length_um,885987
 pcs_eco,bench_cycles_per_column,329
-pcs_eco,cell_area_um2,15636.2
-pcs_eco,core_area_um2,56063.1
-pcs_eco,die_area_um2,58249.7
-pcs_eco,die_aspect,1.5
-pcs_eco,eco_cells,239
+pcs_eco,cell_area_um2,15918.7
+pcs_eco,core_area_um2,56486.9
+pcs_eco,die_area_um2,58623.4
+pcs_eco,die_aspect,1.50001
+pcs_eco,eco_cells,230
 pcs_eco,excepted_endpoints,11440
 pcs_eco,exceptions,10
-pcs_eco,hold_slack_ns,0.007131
+pcs_eco,hold_slack_ns,0.006308
 pcs_eco,max_delays_ns,1.176
 pcs_eco,period_ns,1.176
-pcs_eco,power_mw,58.7504
-pcs_eco,setup_slack_ns,0.038024
+pcs_eco,power_mw,59.1382
+pcs_eco,setup_slack_ns,0.026115
 pcs_eco,synth_cells,87058
 pcs_eco,timed_endpoints,75881
-pcs_eco,wire_length_um,879544
+pcs_eco,wire_length_um,891707
