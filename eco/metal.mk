@@ -113,7 +113,7 @@ metal-reset-xcheck: $(METAL_FINAL)/$(TOP).odb
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(METAL_CHECKS)/reset/cells/$${vt}_$$(basename $$file); \
 	done; done
 	$(MAKE) --no-print-directory -f tools/checks_sim.mk reset-xcheck XCHECK_DIR=$(METAL_CHECKS)/reset \
-	    XCHECK_RTL="$(METAL_XCHECK_CELLS) $$(ls $(METAL_CHECKS)/reset/cells/*.v) $(METAL_FINAL)/$(TOP).v" \
+	    XCHECK_RTL="$(METAL_XCHECK_CELLS) $$(echo $(METAL_CHECKS)/reset/cells/*.v) $(METAL_FINAL)/$(TOP).v" \
 	    XCHECK_MODELS="$(SCAN_MACROS)" XCHECK_FLAGS=-nospecify
 
 # Spares used and left, nets routed again and the layers whose shapes differ
