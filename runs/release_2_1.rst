@@ -119,16 +119,68 @@ routed report gives +17.7 ps of setup at SS, +6.6 ps of hold at FF in both
 modes, and a run-break reserve of 301.5 ps (ring state) and 393.2 ps
 (decision).
 
-The metal-only revision's sign-off had started but not ended when this
-record was written, so its verdict is not given here. Its layout's own
-routed report, run by hand on the same database, gives +17.6 ps of setup at
-SS and a run-break reserve of 301.1 ps, and its layout stage ended with
-``metal cells: added 0, removed 0, moved 0, resized 0``.
+The metal-only revision gave the verdict below after 58 minutes.
+
+.. code-block:: none
+
+   SIGNOFF PASS pcs_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check held base_layers, clock_tree, pins, pin_order, outline and
+ports against the base's final layout with 0 changes, the 40 used spare
+flops being the listed exceptions, and the goal metal_cells was 0. The
+equiv check proved all 17,768 registers' next states, clocks and resets
+equal to the late synthesis netlist, and the crossings check took the four
+new held bits under the spares' own crossing entry. The run's own checks
+gave the results below.
+
+=============================  ==============================================
+Own check                      Result
+=============================  ==============================================
+Late layout check              ECO LAYOUT PASS, 0 misses (grid, macros, pins,
+                               40 new registers on base leaves and chains)
+Scan shift                     SCAN PASS, 16 of 16 chains
+Four-state reset, netlist      failed to start in the run (a quoting fault
+                               of its recipe), mended, then XCHECK PASS, 0
+                               unknown control outputs, run alone
+Equivalence of the late        EQUIVALENT
+synthesis netlist to the
+late RTL
+Routed timing (own report)     setup +17.6 ps at SS, hold +9.1 / +8.8 ps at
+                               FF in func / shift, run-break reserve 301.1 ps
+Mask report                    0 of 910,350 cell instances differ, wiring
+                               differs on M1 to M7 and V1 to V6 (13 masks)
+=============================  ==============================================
+
+Its figures are given below with the all-layer revision's.
+
+=============================  ==================  ==================
+Figure                         2.1, all-layer      2.1, metal
+=============================  ==================  ==================
+Cells added, removed, moved,   230, 12, 0, 0       0, 0, 0, 0
+resized
+Spares used (mapping, slew,    --                  216, 13, 0
+hold), left                                        (1,107 left)
+Nets routed again              --                  537 (sign-off)
+Setup, func, SS / FF           +26.1 / +360.6 ps   +26.1 / +361.6 ps
+Setup, shift, SS / FF          +198.4 / +403.6 ps  +199.3 / +404.1 ps
+Hold, func, SS / FF            +29.8 / +6.3 ps     +29.9 / +8.5 ps
+Hold, shift, SS / FF           +27.3 / +6.3 ps     +27.8 / +8.5 ps
+IR drop, VDD / VSS             0.75 / 0.60 %       0.75 / 0.60 %
+Power at TT                    59.14 mW            59.14 mW
+Mutants, all / control         29 of 30, 17 of 20  29 of 30, 17 of 20
+=============================  ==================  ==================
+
+The spares used by master are in build/metal/flow/reports/metal.rpt of a
+run. The window's chain took 32 of the 36 SLVT adders of its reserve, the
+new registers 36 of 198 SDFHx1 and 4 of 8 SDFHx4 spares, and the patch's
+buffers, the port buffers and slew repair 20 of the 148 BUFx2 spares.
 
 4. Not done
 ===========
 
-No clean release run of a single commit was made, so release 2.1 is not
-released. The own clock report misses the flow's own 300 ps insertion
+The three revisions gave SIGNOFF PASS in the record run, but no clean
+release run of a single commit was made, so release 2.1 is not released.
+The record run ended with exit 1, for the clock report and the reset check's
+recipe fault above. The own clock report misses the flow's own 300 ps insertion
 target by 6.9 ps. The leaves that gain a spare flop in the metal revision
 are routed again whole (finding F2).

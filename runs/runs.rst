@@ -80,7 +80,7 @@ Spare base, trial 3    routed, both      34.2;     0         7.5; 6.4,  9       
                        late layouts,     31.2,               7.8                         231 added, metal 0
                        partial metal     25.8
                        sign-off
-Release 2.1 records    three revisions,  26.1,     0         8.5, 6.3   5         0      58,623 die; base and
-                       sign-off with     26.1                                            all-layer SIGNOFF
-                       --record                                                          PASS
+Release 2.1 records    three revisions,  26.1,     0         8.5, 6.3,  5         0      58,623 die; three
+                       sign-off with     26.1,               8.5                         revisions SIGNOFF
+                       --record          26.1                                            PASS
 =====================  ================  ========  ========  =========  ========  =====  ======================

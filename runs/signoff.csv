@@ -30,3 +30,19 @@ pcs_eco,setup_slack_ns,0.026115
 pcs_eco,synth_cells,87058
 pcs_eco,timed_endpoints,75881
 pcs_eco,wire_length_um,891707
+pcs_metal,bench_cycles_per_column,329
+pcs_metal,cell_area_um2,15883
+pcs_metal,core_area_um2,56486.9
+pcs_metal,die_area_um2,58623.4
+pcs_metal,die_aspect,1.50001
+pcs_metal,excepted_endpoints,11440
+pcs_metal,exceptions,10
+pcs_metal,hold_slack_ns,0.008494
+pcs_metal,max_delays_ns,1.176
+pcs_metal,metal_cells,0
+pcs_metal,period_ns,1.176
+pcs_metal,power_mw,59.142
+pcs_metal,setup_slack_ns,0.026125
+pcs_metal,synth_cells,87058
+pcs_metal,timed_endpoints,75881
+pcs_metal,wire_length_um,895167
