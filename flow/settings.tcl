@@ -189,10 +189,11 @@ set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew         30.0
 
-# Slew that the leaves aim at, as 4/5 of this at SS. The default aim of 37.5 ps
-# took the trees with the inferred clock gates to nine levels and 311 ps of
-# insertion; sign-off's clock slew limit is 60 ps at TT.
-set clock_max_slew         45.0
+# Slew that the leaves aim at, as 4/5 of this at SS. Each tighter aim adds
+# buffers and levels: 37.5 ps gave 311 ps of insertion, and 45 ps gave 306.9 ps
+# on the die with spares. At 55 ps the worst clock pin sees 42.5 ps at TT,
+# against sign-off's clock slew limit of 60 ps.
+set clock_max_slew         55.0
 
 # The most sinks that a leaf of the tree drives, and the gate for a gate
 # with more than that behind it

@@ -83,4 +83,7 @@ Spare base, trial 3    routed, both      34.2;     0         7.5; 6.4,  9       
 Release 2.1 records    three revisions,  26.1,     0         8.5, 6.3,  5         0      58,623 die; three
                        sign-off with     26.1,               8.5                         revisions SIGNOFF
                        --record          26.1                                            PASS
+Clock aim trial T2,    routed, own       29.9      0         9.5, 8.2   --        0      58,623 die; clock
+spare base             timing, clock                                                     report passes at
+                       report                                                            286.9 ps insertion
 =====================  ================  ========  ========  =========  ========  =====  ======================
