@@ -86,4 +86,8 @@ Release 2.1 records    three revisions,  26.1,     0         8.5, 6.3,  5       
 Clock aim trial T2,    routed, own       29.9      0         9.5, 8.2   --        0      58,623 die; clock
 spare base             timing, clock                                                     report passes at
                        report                                                            286.9 ps insertion
+Release 2.1 records,   three revisions,  41.4,     0         9.0, 6.5,  6         0      58,623 die; three
+second base            sign-off with     41.0,               9.5                         revisions SIGNOFF
+                       --record          35.1                                            PASS, every own
+                                                                                         check passes
 =====================  ================  ========  ========  =========  ========  =====  ======================
