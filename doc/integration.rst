@@ -51,10 +51,13 @@ Revision   Layout                           Views                            Fol
 Base       ``make final``                   ``make views``                   build/views
 Late       ``make eco-layout``,             ``make eco-views``               build/eco/views
            ``make eco-gds``
+Metal-only ``make metal-layout``,           ``make metal-views``             build/metal/views
+late       ``make metal-gds``
 ========== ================================ ================================ =================
 
-``make eco-views`` brings the late layout and its GDS up to date and then
-runs the views recipe with VIEWS_SOURCE and VIEWS_DIR set to the late folders.
+``make eco-views`` and ``make metal-views`` bring their late layout and its
+GDS up to date and then run the views recipe with VIEWS_SOURCE and VIEWS_DIR
+set to that revision's folders.
 The files of each folder are listed below.
 
 =================== ================================================ ==================
@@ -94,26 +97,25 @@ The views target fails on any of the following misses:
 - for the late revision, any pin or supply shape or the outline differs from
   the base abstract.
 
-``make views`` and ``make eco-views`` passed on both revisions in the build
-of release 2.0 before its release run. The figures below come from the views
-of the release 2.0 layout (trial T9 of the run record of the layout trials of
-the gated netlist). Each range runs from the early to the late arc, at a
-clock slew of 0 ps and the least load of the table.
+``make views``, ``make eco-views`` and ``make metal-views`` passed on the
+three revisions of release 2.1 in its record run (run record of release
+2.1), whose figures are given below. Each range runs from the early to the
+late arc, at a clock slew of 0 ps and the least load of the table.
 
-=================================== ================ ================
-Figure (ps)                         Base             Late
-=================================== ================ ================
-lbl_tvalid after core_clk, SS       470.5 to 576.2   470.7 to 577.2
-lbl_tvalid after core_clk, TT       340.0 to 428.2   340.1 to 428.9
-lbl_tvalid after core_clk, FF       266.0 to 343.9   266.1 to 344.4
-core_clk insertion in the model, SS 194.0 to 311.7   194.1 to 311.7
-core_clk insertion in the model, TT 144.9 to 230.9   144.9 to 231.0
-core_clk insertion in the model, FF 114.8 to 188.3   114.8 to 188.3
-=================================== ================ ================
+=================================== ================ ================ ================
+Figure (ps)                         Base             All-layer late   Metal-only late
+=================================== ================ ================ ================
+lbl_tvalid after core_clk, SS       405.7 to 663.8   405.7 to 664.3   408.1 to 664.1
+lbl_tvalid after core_clk, TT       294.0 to 488.5   294.1 to 488.9   295.9 to 488.7
+lbl_tvalid after core_clk, FF       230.8 to 389.7   230.8 to 390.1   232.4 to 389.9
+core_clk insertion in the model, SS 181.7 to 292.9   181.7 to 293.0   181.9 to 297.1
+core_clk insertion in the model, TT 136.2 to 219.4   136.2 to 219.9   136.4 to 219.7
+core_clk insertion in the model, FF 107.8 to 179.1   107.8 to 179.6   107.9 to 179.3
+=================================== ================ ================ ================
 
-The late abstract equals the base abstract in all 375 pins (373 signal pins,
-VDD and VSS) and in its outline. Both netlists have 373 ports and the same
-three unread inputs.
+Both late abstracts equal the base abstract in all 375 pins (373 signal
+pins, VDD and VSS) and in its outline. The three netlists have 373 ports and
+the same three unread inputs.
 
 Note the following about the models.
 

@@ -1010,10 +1010,10 @@ Figure                              Release 2.0   Release 2.1, plan     Release 
 Spares                              none          about 1,400, 1.3 %    1,336 and 287 tie cells,
                                                   of the cell area      188.6 um2, 1.19 %
 Die, um2                            58,250        about 58,650          58,623
-All-layer revision: cells added,    239           at most 250           230
+All-layer revision: cells added,    239           at most 250           231
 moved or resized
 Metal-only revision: cells added,   --            0                     0
 removed, moved or resized
-Metal-only revision: run-break      --            at least 100 ps       301.1 ps (routed
+Metal-only revision: run-break      --            at least 100 ps       323.4 ps (routed
 reserve at SS                                                           layout's report)
 ==================================  ============  ====================  ========================
