@@ -179,6 +179,16 @@ of the 148 BUFx2 spares.
 4. Not done
 ===========
 
-No clean release run of a single commit has been made of these layouts, so
-release 2.1 is not released by this run. The leaves that gain a spare flop
+This run is no release run, so release 2.1 is not released by it. A clean
+``make signoff SIGNOFF_ARGS=--release`` of commit ``579a528``, which holds
+this record, started at 03:51 UTC from a fresh checkout with an empty build
+folder and an empty HOME. Its base level gave the verdict below after 55
+minutes, with every figure of the record check within 2 % of this run's and
+every own check of the base passing. Its all-layer and metal levels had not
+finished when this record was written.
+
+.. code-block:: none
+
+   SIGNOFF PASS pcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+ The leaves that gain a spare flop
 in the metal revision are routed again whole (finding F2).
