@@ -315,5 +315,6 @@ Every port of the block is registered, so no arc of the timing models runs
 through a macro, and the models' own figures do not rest on the macro views.
 
 The views of both revisions were written from the layouts of the build of
-release 2.0 before its release run. Release 2.0 is not signed off yet, and
-the release run of the same commit follows.
+release 2.0 before its release run. The clean release run of commit 4aacd8b
+gave SIGNOFF PASS for both revisions of release 2.0 (pcs 29 passed, pcs_eco
+30 passed).

@@ -44,6 +44,8 @@ scan_in[15:0]  in            Scan chain inputs, one per chain
 scan_out[15:0] out           Scan chain outputs, one per chain
 ============== ===== ======= ===================================================
 
+The figures in cycles and the minimum reset length hold at these frequencies.
+
 Inside the block, the clocks of eleven macros and of most registers pass
 through clock gates that open only in the cycles that need them (Tortosa-PCS
 plan, section 11). The gates change no value and no cycle at any port, so
@@ -115,23 +117,25 @@ its pts_tlast included. A beat that an intensity below INTENSITY_MIN turns
 into no return counts as stored, not filled.
 
 Every point of a closed sector is either a stored beat or no return, so no
-point of an earlier sector is ever processed again. Filling takes one cycle
-for each ring (two positions), during which pts_tready is 0. A dropped beat
-or a filled position sets the MALFORMED interrupt flag.
+point of an earlier sector is ever processed again. Filling a gap of n
+positions holds pts_tready at 0 for at most ceil(n / 2) + 1 cycles. A dropped
+beat or a filled position sets the MALFORMED interrupt flag.
 
 pts_tready is 0 while the core is in reset (as seen through its synchronizer),
 while ENABLE is 0, while ingest fills positions, while a table access is
 served, and while a new sector must be opened and no sector buffer bank is
 free. It is driven from a register, so it changes only on core_clk edges.
 
-Opening a sector takes a fixed time. Take a sector that opens while
-STATUS.IDLE is 1 and ends with pts_tlast at position 255 of column 7, and
-let the beats of the next sector follow it back to back, with ENABLE at 1
-and no table command in progress. The first beat of the next sector is then
-taken in the cycle after the last beat of the sector, and pts_tready is 0 in
-exactly the 14 cycles that follow. In other cases the sector can take
-longer to open, for example while a short column is filled or no bank is
-free.
+Opening a sector takes a fixed time. A sector that opens while STATUS.IDLE
+is 1, with its first beat at position 0 of column 0, ENABLE at 1 and no table
+command in progress, holds pts_tready at 0 in exactly the 2 cycles after that
+beat. Take a sector that opens while STATUS.IDLE is 1 and ends with pts_tlast
+at position 255 of column 7, and let the beats of the next sector follow it
+back to back, with ENABLE at 1 and no table command in progress. The first
+beat of the next sector is then taken in the cycle after the last beat of the
+sector, and pts_tready is 0 in exactly the 14 cycles that follow. In other
+cases the sector can take longer to open, for example while a short column is
+filled or no bank is free.
 
 2.4 Point label stream
 ----------------------
@@ -284,15 +288,16 @@ A transfer starts in the address phase when ahb_hsel, ahb_hready and
 ahb_htrans[1] are 1. Address bits [1:0] and ahb_htrans[0] are not used. Every
 access completes with OKAY and no wait state, except these cases.
 
-- A size other than 32 bits ends with an ERROR response, and a write does
-  nothing.
+- A size other than 32 bits ends with an ERROR response at every address,
+  mapped or not, and a write does nothing.
 - Every write to CTRL takes one wait state, because COMMIT is known only from
   the write data.
 - A write to CTRL with COMMIT set, and a write to TABLE_CMD, inserts wait
   states until the core has carried out the command, then ends with OKAY. If
-  the core is in reset when the command is issued, or enters reset before it
+  STATUS.CORE_RESET is 1 when the command is issued, or becomes 1 before it
   completes, the transfer ends with an ERROR response. A command that ended
-  with ERROR may or may not have taken effect.
+  with ERROR may or may not have taken effect. CTRL and TABLE_CMD hold the
+  written value either way.
 
 An ERROR response takes two cycles, as AHB-Lite requires: ahb_hresp is 1 with
 ahb_hreadyout 0, then ahb_hresp 1 with ahb_hreadyout 1. Unmapped addresses
@@ -319,7 +324,7 @@ Address      Name              Access Reset        Fields
                                                    [3] DEGENERATE
 0x00C        IRQ_ENABLE        RW     0            [3:0] one enable for each IRQ_STATUS flag
 0x010        STATUS            RO     -            [0] CORE_RESET (live), [1] IDLE (0 at reset)
-0x014        SECTOR_COUNT      RO     0            Sectors whose descriptor stream has ended
+0x014        SECTOR_COUNT      RO     0            Sectors whose last descriptor beat has been taken
 0x018        OVERFLOW_COUNT    RO     0            Runs given the overflow label
 0x01C        MALFORMED_COUNT   RO     0            Dropped beats plus filled positions
 0x020        STALL_COUNT       RO     0            Core cycles with pts_tvalid 1 and pts_tready 0
@@ -348,10 +353,11 @@ core is in reset as seen by hclk. STATUS.IDLE is 1 when no sector is open,
 every bank is free and both output streams are empty.
 
 IRQ_STATUS flags are set by core events and cleared by writing 1. irq is 1
-while any flag and its enable are both 1. SECTOR_DONE is set when a sector's
-descriptor stream ends, OVERFLOW when a run takes label 255, MALFORMED when a
-beat is dropped or a position filled, and DEGENERATE when a final plane is the
-default plane.
+while any flag and its enable are both 1. SECTOR_DONE is set when the last
+descriptor beat of a sector is taken, OVERFLOW when a run takes label 255,
+MALFORMED when a beat is dropped or a position filled, and DEGENERATE when a
+final plane is the default plane. An event in the cycle of a write that clears
+its flag leaves the flag set.
 
 RUN_SCALE reads zero and ignores writes in this revision. The late revision
 places the scale k of the range-scaled run break there, so that software that
@@ -366,6 +372,11 @@ signed with 15 fraction bits. Elevation entry ``128 * sensor + ring`` is word
 ``entry >> 2``, entry ``entry & 3``. Azimuth entry ``column[9:0]`` is word
 ``column[9:2]``, entry ``column[1:0]``. Table contents are not reset.
 
+Beats that use a written word change from the old to the new entry at one
+point in stream order, no later than the first beat taken after the command's
+transfer ends. A beat taken before the command can take the new entry while it
+waits for a free bank.
+
 4. Clock domains and resets
 ===========================
 
@@ -378,8 +389,9 @@ when its sector opens, and the fill, fit and label pass of that sector use it
 whatever later commits change. ENABLE is taken from the shadow directly.
 
 The core returns its counters, its events and its idle state to hclk
-continuously, at least once every 40 hclk cycles. A counter read returns the
-value of the last return. An event is raised in IRQ_STATUS within 40 hclk
+continuously, at least once every 40 hclk cycles. A read of a counter, of
+STATUS.IDLE or of SOLVE_GAP_MAX returns a value that the core held at most 40
+hclk cycles before the read. An event is raised in IRQ_STATUS within 40 hclk
 cycles.
 
 4.2 Reset of one domain
@@ -407,8 +419,9 @@ that samples hresetn low, ahb_hreadyout is 1, ahb_hresp is 0 and irq is 0. The
 hclk registers take their reset values, and the counter registers read zero
 until the next status return. The core keeps running on its shadow
 configuration, and no sector is lost. A command that was in progress may be
-carried out by the core once. Events not yet raised in IRQ_STATUS when hresetn
-asserts, and events that occur while it is 0, are not recorded.
+carried out by the core once, before hresetn is released. Events not yet
+raised in IRQ_STATUS when hresetn asserts, and events that occur while it is
+0, are not recorded.
 
 4.3 Minimum reset length
 ------------------------

@@ -102,9 +102,9 @@ return in [63:0] and the second in [127:64]. Macro m of a bank holds columns
 3.3 Bands
 ---------
 
-The band of a point follows from its range: band 0 below E1, band 1 from E1 to
-below E2, band 2 from E2 to below E3, band 3 from E3 on. The band edges are
-compared as unsigned values.
+A point takes band 0 when its range is below E1, else band 1 when it is below
+E2, else band 2 when it is below E3, else band 3. The band edges are compared
+as unsigned values.
 
 4. Ground fit
 =============
