@@ -23,7 +23,7 @@
    "spec": "doc/plan.rst",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -333,7 +333,7 @@
+@@ -338,7 +338,7 @@
  0x084        GROUND_THRESH     RW     0x00000014   [15:0] ground threshold of the label pass
  0x088        RUN_BREAK         RW     0x00000032   [15:0] T0, run break threshold; [31:16] reserved
  0x08C        MERGE_THRESH      RW     0x00000032   [15:0] merge threshold
@@ -32,9 +32,9 @@
  0x0A0+8b     DEFAULT_AB0..3    RW     0            [15:0] a, [31:16] b of band b's default plane
  0x0A4+8b     DEFAULT_C0..3     RW     0            [15:0] c of band b's default plane
  0x100        TABLE_CMD         RW     0            [7:0] WORD, [8] TABLE (0 elevation, 1 azimuth),
-@@ -353,9 +353,14 @@
- beat is dropped or a position filled, and DEGENERATE when a final plane is the
- default plane.
+@@ -359,9 +359,14 @@
+ final plane is the default plane. An event in the cycle of a write that clears
+ its flag leaves the flag set.
  
 -RUN_SCALE reads zero and ignores writes in this revision. The late revision
 -places the scale k of the range-scaled run break there, so that software that
