@@ -25,6 +25,9 @@ step() {
     tail -n 15 "build/ci/$name.log"
 }
 
+# Late change patch against the frozen tree
+step patch make eco-patch
+
 # Reference model and its cases
 step model make model-check
 

@@ -67,6 +67,10 @@ core shadow and each bank's copy hold the whole configuration structure.
 the patch applied. After editing it, ``make_patch.sh diff`` writes the patch
 again, with dateless headers, from the difference to the committed tree.
 
+A commit that changes a file listed above must write the patch again in the
+same commit, because the patch must apply with no offset or fuzz. CI runs
+``eco-patch`` on every landing to catch a commit that does not.
+
 3. Build targets
 ================
 
@@ -80,6 +84,8 @@ Target              Action
                     the simulator's bench include, applies the patch and
                     writes every case again with the patched generator. A hunk
                     that fails or needs an offset or fuzz stops the target.
+``eco-patch``       The dry run of ``eco-src`` on the checkout itself, with
+                    the same failure rule. It needs no copy and runs in CI.
 ``eco-model-check`` Requires the late model to reproduce every frozen case,
                     then runs the patched model check (case check, known
                     scenes, injected fault)
@@ -178,6 +184,11 @@ Hunk 3 moved by three lines                 ``make eco-src``: ``Hunk #3 succeede
                                             apply cleanly``
 A context line of hunk 3 changed            ``make eco-src``: ``1 out of 3 hunks FAILED`` then
                                             ``eco-src: the patch does not apply``
+Interface hunk 2 moved by six lines         ``make eco-patch``: ``Hunk #2 succeeded at 359
+                                            (offset 6 lines).`` then ``eco-patch: the patch does
+                                            not apply cleanly``
+Leading context of interface hunk 2 changed ``make eco-patch``: ``1 out of 2 hunks FAILED`` then
+                                            ``eco-patch: the patch does not apply``
 Model with k resetting to 0                 ``make eco-model-check``: ``eco: 0 of 8 frozen cases
                                             reproduced by the late model``
 Model that ignores k                        ``check_model.py``: ``FAIL  range-scaled run break``,
